@@ -1,0 +1,10 @@
+set clk_core_period 10000
+set clk_fab_period 10000
+
+# MODE
+# Shift mode holds the scan enable high, so only the chains and the clock gate test enables are timed.
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds the reset synchronizer bypass on, as the tester does.
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] vdtlb_top.sdc]

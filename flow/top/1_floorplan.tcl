@@ -1,0 +1,203 @@
+source [file dirname [info script]]/libraries.tcl
+
+read_verilog $env(TOP_NETLIST)
+link_design vdtlb_top
+read_sdc constraints/vdtlb_top.sdc
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+proc dbu {microns} { return [expr {round($microns * $::dbu)}] }
+proc microns {value} { return [expr {double($value) / $::dbu}] }
+proc snap {microns step} { return [expr {ceil($microns / $step - 1e-9) * $step}] }
+
+# SLICE OUTLINE
+set slice_master [[ord::get_db] findMaster vdtlb_slice]
+set slice_width [microns [$slice_master getWidth]]
+set slice_height [microns [$slice_master getHeight]]
+
+# The pin edge is the long edge that holds the signal pins. The south row keeps the orientation that
+# turns it north and the north row takes the mirror image, so both face the spine.
+set pin_y_sum 0.0
+set pin_count 0
+foreach mterm [$slice_master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    foreach mpin [$mterm getMPins] {
+        set box [$mpin getBBox]
+        set pin_y_sum [expr {$pin_y_sum + [microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+        incr pin_count
+    }
+}
+set pin_y_mean [expr {$pin_y_sum / $pin_count}]
+if {$pin_y_mean > 0.9 * $slice_height} {
+    set south_orient R0
+    set north_orient MX
+} elseif {$pin_y_mean < 0.1 * $slice_height} {
+    set south_orient MX
+    set north_orient R0
+} else {
+    error "vdtlb_slice: the signal pins are not on the north or south edge (mean y $pin_y_mean um)"
+}
+
+# DIE
+# Slices go on a grid that keeps their M3 and M5 pins on the top tracks and their rows in step with
+# the top rows. Horizontal positions snap to 0.432 um and vertical ones to two rows.
+set x_step 0.432
+set y_step 0.54
+set edge_x 2.0
+set edge_y 4.0
+set plain_channel 6.0
+set centre_channel 16.0
+set spine_target 30.0
+
+set column_x [list [snap $edge_x $x_step]]
+foreach gap [list $plain_channel $centre_channel $plain_channel] {
+    set last [lindex $column_x end]
+    lappend column_x [snap [expr {$last + $slice_width + $gap}] $x_step]
+}
+set die_width [snap [expr {[lindex $column_x end] + $slice_width + $edge_x}] $x_step]
+
+# The south row has no centre channel. Its three channels share the same span equally, so both rows end
+# at the same x and none of its channels is wider than 12 um.
+set row_span [expr {[lindex $column_x 3] - [lindex $column_x 0]}]
+set south_gap [expr {($row_span - 3 * $slice_width) / 3}]
+set south_x [list [lindex $column_x 0]]
+foreach column {1 2} {
+    lappend south_x [snap [expr {[lindex $column_x 0] + $column * ($slice_width + $south_gap)}] $x_step]
+}
+lappend south_x [lindex $column_x 3]
+
+set south_y [snap $edge_y $y_step]
+set spine_bottom [expr {$south_y + $slice_height}]
+set north_y [snap [expr {$spine_bottom + $spine_target}] $y_step]
+set spine_top $north_y
+set core_top [expr {$north_y + $slice_height}]
+set die_height [snap [expr {$core_top + $edge_y}] $y_step]
+
+set core_left [lindex $column_x 0]
+set core_right [expr {[lindex $column_x 3] + $slice_width}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $south_y $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+
+set centre_left [expr {[lindex $column_x 1] + $slice_width}]
+set centre_right [lindex $column_x 2]
+puts [format "floorplan: slice %.3f x %.3f um, pins on its %s edge in R0" $slice_width $slice_height \
+    [expr {$south_orient eq "R0" ? "north" : "south"}]]
+puts [format "floorplan: die %.3f x %.3f um (%.2f:1), spine %.3f um, centre channel %.3f um" \
+    $die_width $die_height [expr {$die_width / $die_height}] [expr {$spine_top - $spine_bottom}] \
+    [expr {$centre_right - $centre_left}]]
+set north_gaps {}
+set south_gaps {}
+foreach column {0 1 2} {
+    lappend north_gaps [format %.3f [expr {[lindex $column_x $column+1] - [lindex $column_x $column] - $slice_width}]]
+    lappend south_gaps [format %.3f [expr {[lindex $south_x $column+1] - [lindex $south_x $column] - $slice_width}]]
+}
+puts "floorplan: north row channels $north_gaps um, south row channels $south_gaps um"
+foreach gap [concat [lreplace $north_gaps 1 1] $south_gaps] {
+    if {$gap > 12.0} {
+        error "floorplan: a plain channel of $gap um is over 12 um"
+    }
+}
+
+# SLICES
+# Slice c of the south row is u_slice<c> and slice c of the north row is u_slice<c+4>, so each column
+# holds one pair facing across the spine.
+foreach column {0 1 2 3} {
+    set south [$block findInst u_slice$column]
+    set north [$block findInst u_slice[expr {$column + 4}]]
+    if {$south eq "NULL" || $north eq "NULL"} {
+        error "floorplan: u_slice$column or u_slice[expr {$column + 4}] is missing"
+    }
+    place_macro -macro_name [$south getName] -location [list [lindex $south_x $column] $south_y] \
+        -orientation $south_orient -exact
+    place_macro -macro_name [$north getName] -location [list [lindex $column_x $column] $north_y] \
+        -orientation $north_orient -exact
+    $south setPlacementStatus FIRM
+    $north setPlacementStatus FIRM
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
+        error "floorplan: macro [$inst getName] has no place in the plan"
+    }
+}
+
+# ROWS
+# Rows stay only in the spine and the centre channel. The plain channels and the die margins are
+# narrower than 14 um and keep no row, so nothing is placed where no tap can reach.
+cut_rows -halo_width_x 0.5 -halo_width_y 0.54 -row_min_width 14
+
+# PINS
+# DMA ports on the west edge and host ports on the east edge stay within the spine. AHB-Lite, clocks,
+# resets and scan enter from the north edge over the centre channel.
+set spine_span "[expr {$spine_bottom + 1.0}]-[expr {$spine_top - 1.0}]"
+set dma_ports [get_ports {rx_* tx_*}]
+set host_ports [get_ports {fill_* inv_*}]
+set north_ports [get_ports {ahb_* clk_core clk_fab rst_core_n rst_fab_n test_mode scan_en scan_in[*] scan_out[*]}]
+set_io_pin_constraint -pin_names $dma_ports -region left:$spine_span
+set_io_pin_constraint -pin_names $host_ports -region right:$spine_span
+set_io_pin_constraint -pin_names $north_ports -region top:[expr {$centre_left + 0.5}]-[expr {$centre_right - 0.5}]
+set placed_ports [expr {[llength $dma_ports] + [llength $host_ports] + [llength $north_ports]}]
+if {$placed_ports != [llength [get_ports *]]} {
+    error "floorplan: [expr {[llength [get_ports *]] - $placed_ports}] ports have no edge in the pin plan"
+}
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 0
+
+# PLACEMENT REGIONS
+# Each region holds the registers of its units. Logic between registers has no region and settles
+# beside them. A region is as long as its registers need at a quarter of its area, so the rest is left
+# to their logic and to repair buffers.
+proc make_region {name left bottom right top patterns} {
+    set block [ord::get_db_block]
+    set members {}
+    foreach pattern $patterns {
+        set found [get_cells -quiet $pattern]
+        if {![llength $found]} {
+            error "floorplan: region $name: no cell matches $pattern"
+        }
+        lappend members {*}$found
+    }
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
+    set group [odb::dbGroup_create $region $name]
+    foreach cell $members {
+        $group addInst [$block findInst [get_full_name $cell]]
+    }
+    puts [format "floorplan: region %s %.1f %.1f %.1f %.1f um, %d cells" $name $left $bottom $right $top [llength $members]]
+}
+
+proc member_area {patterns} {
+    set area 0.0
+    foreach pattern $patterns {
+        foreach cell [get_cells -quiet $pattern] {
+            set area [expr {$area + [get_property [get_lib_cells -of_objects $cell] area]}]
+        }
+    }
+    return $area
+}
+
+set spine_height [expr {$spine_top - $spine_bottom}]
+set west_units {u_rx_buffer* u_tx_buffer* u_rx_tags* u_tx_tags* u_rx_responses* u_tx_responses* u_dispatch* u_drain_check*}
+set east_units {u_fill* u_inv*}
+set centre_units {u_registers*}
+set fabric_units {u_ahb* u_core_reset* u_fab_reset*}
+
+set west_length [expr {max(20.0, [member_area $west_units] / (0.25 * $spine_height))}]
+make_region spine_west $core_left $spine_bottom [expr {$core_left + $west_length}] $spine_top $west_units
+
+set east_length [expr {max(20.0, [member_area $east_units] / (0.25 * $spine_height))}]
+make_region spine_east [expr {$core_right - $east_length}] $spine_bottom $core_right $spine_top $east_units
+
+set centre_x [expr {($centre_left + $centre_right) / 2}]
+set centre_length [expr {max(20.0, [member_area $centre_units] / (0.25 * $spine_height))}]
+make_region spine_centre [expr {$centre_x - $centre_length / 2}] $spine_bottom \
+    [expr {$centre_x + $centre_length / 2}] $spine_top $centre_units
+
+make_region centre_channel $centre_left $spine_top $centre_right $core_top $fabric_units
+
+# OUTPUT
+write_db $build_dir/1_floorplan.odb
+write_def $build_dir/1_floorplan.def
