@@ -36,9 +36,11 @@ port                 dir   bits   meaning
 
 The request is 80 bits and the response 64. Responses come in request order
 on each port. Without contention a response is valid 7 cycles after the edge
-at which its request was taken. ``*_req_ready`` can fall for up to two cycles
-when the other port wants the same slice, when the port has no free response
-slot, or while a slice asks for idle cycles; it is 0 throughout a core reset.
+at which its request was taken. ``*_req_ready`` falls for a cycle or two when
+the other port wants the same slice or while a slice asks for idle cycles, and
+stays 0 for as long as the port has no free response slot, which is as long as
+``*_rsp_ready`` is held low once the FIFO is full. It is 0 throughout a core
+reset.
 
 Fill port, east edge
 ~~~~~~~~~~~~~~~~~~~~
@@ -181,6 +183,10 @@ rst_core_n in mid-transfer                       Every port's ready falls within
                                                  the assertion edge, a response not yet taken is
                                                  lost, an invalidation in progress has no
                                                  completion, an AHB access ends with ERROR.
+                                                 An access that begins within 2 core and 3
+                                                 fabric cycles after ``rst_core_n`` rises can
+                                                 still end with ERROR, while the fabric side
+                                                 has not yet seen the reset end.
 rst_fab_n in mid-transfer                        The AHB access ends; a write in flight may or
                                                  may not land. The DMA, fill and invalidation
                                                  ports are not touched.

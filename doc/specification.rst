@@ -342,7 +342,10 @@ Each domain has its own active-low reset. The reset of each domain is taken
 through a two-stage synchronizer with no asynchronous clear, so it asserts and
 releases on the domain's own clock edges, and every flop resets
 synchronously. ``test_mode`` bypasses the synchronizers. Every clock gate's
-enable includes the reset, so gated banks take their reset values.
+enable includes the reset, so gated banks take their reset values. The held
+AHB address, data and read-data registers and the core's copy of them are
+the exception: they have no reset and load only under the handshake, so that
+a reset of one side cannot change what the other side is reading.
 
 The core reset reaches the slices as the slice input ``rst_n``, which the top
 registers once more, so a slice leaves reset two cycles after the top. The top
