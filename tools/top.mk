@@ -1,0 +1,76 @@
+TOP_BUILD := build/top
+TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_LOGS := $(TOP_BUILD)/logs
+TOP_RTL := $(filter-out rtl/vdtlb_slice.sv rtl/vdtlb_slice_%.sv rtl/vdtlb_sram_%.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_SDC := constraints/vdtlb_top.sdc constraints/vdtlb_top_func.sdc constraints/vdtlb_top_shift.sdc
+TOP_NETLIST := $(TOP_BUILD)/synth.v
+TOP_LIBRARIES := flow/top/libraries.tcl
+SLICE_LEF ?= build/slice/vdtlb_slice.lef
+SLICE_LIB ?= build/slice/vdtlb_slice_ss.lib
+THREADS ?= 4
+
+TOP_LAYPNR := TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) \
+	THREADS=$(THREADS) laypnr -threads $(THREADS) -exit
+
+.PHONY: top-synth top-floorplan top-power top-place top-timing top-early top-clean
+
+top-synth: $(TOP_NETLIST)
+top-floorplan: $(TOP_BUILD)/1_floorplan.odb
+top-power: $(TOP_BUILD)/2_power.odb
+top-place: $(TOP_BUILD)/3_place.odb
+top-timing: $(TOP_BUILD)/reports/3_place_crossings.txt
+
+# CONTENT STAMPS
+ifndef content_stamp
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out content-stamp-always,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: content-stamp-always
+content-stamp-always:
+endif
+
+$(TOP_STAMPS)/synth.sha: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SLICE_LEF) $(SLICE_LIB) content-stamp-always
+	$(content_stamp)
+
+$(TOP_STAMPS)/floorplan.sha: $(TOP_NETLIST) $(TOP_LIBRARIES) flow/top/1_floorplan.tcl $(TOP_SDC) $(SLICE_LEF) content-stamp-always
+	$(content_stamp)
+
+$(TOP_STAMPS)/power.sha: $(TOP_BUILD)/1_floorplan.odb $(TOP_LIBRARIES) flow/top/2_power.tcl content-stamp-always
+	$(content_stamp)
+
+$(TOP_STAMPS)/place.sha: $(TOP_BUILD)/2_power.odb $(TOP_LIBRARIES) flow/top/3_place.tcl $(TOP_SDC) $(SLICE_LIB) content-stamp-always
+	$(content_stamp)
+
+$(TOP_STAMPS)/timing.sha: $(TOP_BUILD)/3_place.odb $(TOP_LIBRARIES) flow/top/4_timing.tcl $(TOP_SDC) $(SLICE_LIB) content-stamp-always
+	$(content_stamp)
+
+# SYNTHESIS
+# The slice enters as a macro through its abstract and its slow timing view.
+$(TOP_NETLIST): $(TOP_STAMPS)/synth.sha
+	@mkdir -p $(TOP_LOGS)
+	SYNTH_EXTRA_LEFS=$(SLICE_LEF) SYNTH_EXTRA_LIBS=$(SLICE_LIB) SYNTH_SDC=constraints/vdtlb_top.sdc THREADS=$(THREADS) \
+		gatesyn tools/synth.tcl top vdtlb_top $(TOP_RTL) > $(TOP_LOGS)/synth.log 2>&1
+
+# LAYOUT
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_LAYPNR) flow/top/1_floorplan.tcl > $(TOP_LOGS)/1_floorplan.log 2>&1
+
+$(TOP_BUILD)/2_power.odb: $(TOP_STAMPS)/power.sha
+	$(TOP_LAYPNR) flow/top/2_power.tcl > $(TOP_LOGS)/2_power.log 2>&1
+
+$(TOP_BUILD)/3_place.odb: $(TOP_STAMPS)/place.sha
+	$(TOP_LAYPNR) flow/top/3_place.tcl > $(TOP_LOGS)/3_place.log 2>&1
+
+$(TOP_BUILD)/reports/3_place_crossings.txt: $(TOP_STAMPS)/timing.sha
+	$(TOP_LAYPNR) flow/top/4_timing.tcl > $(TOP_LOGS)/4_timing.log 2>&1
+
+# EARLY SIGN-OFF
+top-early: $(TOP_BUILD)/reports/3_place_crossings.txt
+	signoff run signoff/vdtlb_top.toml --early $(TOP_BUILD)/3_place.def
+
+top-clean:
+	rm -rf $(TOP_BUILD)
