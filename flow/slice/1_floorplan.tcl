@@ -1,0 +1,245 @@
+source flow/slice/setup.tcl
+
+read_verilog $build_dir/synth.v
+link_design $design
+read_sdc constraints/$design.sdc
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc master_area {master} {
+    global dbu
+    expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}
+}
+
+# AREA FROM THE NETLIST
+# The flops are swapped for their scan twins right after this step, so the outline is sized for the twins.
+set cell_area 0.0
+set scan_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+        continue
+    }
+    set cell_area [expr {$cell_area + [master_area $master]}]
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive flavor]} {
+        set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+        set scan_area [expr {$scan_area + [master_area $twin] - [master_area $master]}]
+    }
+}
+
+# OUTLINE
+# Height over width follows the top floorplan, which puts two rows of four slices around the spine.
+set utilization 0.54
+set aspect [expr {137.0 / 160.0}]
+set site_width 0.054
+set row_height 0.27
+set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
+set tap_distance 25
+set tap_area [master_area $tap_master]
+
+set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
+for {set round 0} {$round < 4} {incr round} {
+    set width [expr {sqrt($core_area / $aspect)}]
+    set height [expr {$core_area / $width}]
+    set taps [expr {($height / $row_height) * ($width / (2 * $tap_distance) + 2.5)}]
+    set core_area [expr {($cell_area + $scan_area + $macro_area + $taps * $tap_area) / $utilization}]
+}
+set width [expr {ceil($width / $site_width) * $site_width}]
+set height [expr {ceil($height / $row_height) * $row_height}]
+
+puts [format "floorplan: cells %.1f um2, scan twins +%.1f um2, macros %.1f um2, taps about %.0f (%.1f um2)" \
+    $cell_area $scan_area $macro_area $taps [expr {$taps * $tap_area}]]
+puts [format "floorplan: outline %.3f x %.3f um (%.1f um2) for %.0f%% utilization" \
+    $width $height [expr {$width * $height}] [expr {100 * $utilization}]]
+
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+load_session_settings
+
+# MACROS
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [$inst getName]
+        }
+    }
+    lsort -dictionary $found
+}
+
+set ways [macros_of fakeram_256x128]
+set banks [macros_of fakeram7_64x256]
+if {[llength $ways] != 4 || [llength $banks] != 2} {
+    error "floorplan: expected four fakeram_256x128 and two fakeram7_64x256, found [llength $ways] and [llength $banks]"
+}
+
+set way_master [$db findMaster fakeram_256x128]
+set way_width [expr {double([$way_master getWidth]) / $dbu}]
+set bank_master [$db findMaster fakeram7_64x256]
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+
+# The 256x128 pins are on the macro's west edge. In each pair the first macro is flipped (MY), so both pin
+# edges face the channel between them.
+set pair_channel 16.2
+set pair_width [expr {2 * $way_width + $pair_channel}]
+set bank_x [expr {$width - $bank_width}]
+set bank_channel [expr {$bank_x - 2 * $pair_width}]
+if {$bank_channel < $pair_channel} {
+    error [format "floorplan: %.1f um left in front of the 64x256 pins, need %.1f" $bank_channel $pair_channel]
+}
+
+foreach {first second} $ways pair {0 1} {
+    set base [expr {$pair * $pair_width}]
+    place_macro -macro_name $first -location [list $base 0] -orientation MY -exact
+    place_macro -macro_name $second -location [list [expr {$base + $way_width + $pair_channel}] 0] -orientation R0 -exact
+}
+
+# The 64x256 stack sits in the south-east corner with its pins facing west.
+place_macro -macro_name [lindex $banks 0] -location [list $bank_x 0] -orientation R0 -exact
+place_macro -macro_name [lindex $banks 1] -location [list $bank_x $bank_height] -orientation R0 -exact
+
+foreach name [concat $ways $banks] {
+    set inst [$block findInst $name]
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "floorplan: %s %s at (%.3f %.3f) to (%.3f %.3f)" $name [$inst getOrient] \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+puts [format "floorplan: pair channels %.1f um, 64x256 channel %.1f um" $pair_channel $bank_channel]
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 2 -halo_width_y 2
+
+# POWER GRID
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The macros bring their supply on M4 stripes, which the M5 straps above them pick up.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2 2 2 2}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# PINS
+# Every pin is on the north edge, which faces the spine. Lookups and responses sit at the west end,
+# towards the DMA logic, and fills and walks at the east end, towards the fill and invalidation units.
+proc bus {name} {
+    set bits {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set bterm_name [$bterm getName]
+        if {$bterm_name eq $name || [string match "${name}\\\[*\\\]" $bterm_name]} {
+            lappend bits $bterm_name
+        }
+    }
+    if {![llength $bits]} {
+        error "floorplan: no port $name"
+    }
+    lsort -dictionary $bits
+}
+
+set pin_groups {
+    {lka_valid lka_va lka_pasid lka_fn lka_acc}
+    {lkb_valid lkb_va lkb_pasid lkb_fn lkb_acc}
+    {rs_valid rs_port rs_pa rs_perm rs_size rs_hit}
+    {scan_in scan_out clk_core rst_n scan_en test_mode}
+    {st_slot_req st_walk_done st_fill_done st_fill_drop}
+    {iv_start iv_op iv_va iv_range iv_pasid iv_fn}
+    {fl_valid fl_va fl_pasid fl_fn fl_pa fl_perm fl_size fl_mask}
+}
+set pin_order {}
+foreach group $pin_groups {
+    foreach name $group {
+        lappend pin_order {*}[bus $name]
+    }
+    lappend pin_order {} {}
+}
+set pin_order [lrange $pin_order 0 end-2]
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+    if {![[$bterm getNet] isSpecial]} {
+        incr signal_ports
+    }
+}
+if {[llength [lsearch -all -not -exact $pin_order {}]] != $signal_ports} {
+    error "floorplan: the pin order does not cover every signal port"
+}
+
+# Pins are kept off the M5 supply straps (0.3 to 0.612 um in every 5.4 um, with 0.1 um clearance).
+proc clear_of_straps {x} {
+    set phase [expr {fmod($x, 5.4)}]
+    expr {$phase < 0.2 || $phase > 0.712}
+}
+
+set pin_margin 3.0
+set pin_length 0.4
+set slot [expr {($width - 2 * $pin_margin) / [llength $pin_order]}]
+set track_pitch 0.048
+set track_offset 0.012
+set used {}
+set index 0
+foreach name $pin_order {
+    set aim [expr {$pin_margin + ($index + 0.5) * $slot}]
+    incr index
+    if {$name eq {}} {
+        continue
+    }
+    set track [expr {round(($aim - $track_offset) / $track_pitch)}]
+    for {set step 0} {$step < 40} {incr step} {
+        foreach candidate [list [expr {$track + $step}] [expr {$track - $step}]] {
+            set x [expr {$track_offset + $candidate * $track_pitch}]
+            if {[clear_of_straps $x] && $candidate ni $used} {
+                break
+            }
+            set x {}
+        }
+        if {$x ne {}} {
+            break
+        }
+    }
+    lappend used $candidate
+    place_pin -pin_name $name -layer M5 -location [list $x [expr {$height - $pin_length / 2}]] \
+        -pin_size [list 0.024 $pin_length]
+}
+puts [format "floorplan: %d pins on M5 along the north edge, %.3f um apart on average" \
+    [llength $used] $slot]
+
+# FIGURES
+set tap_count 0
+set placed_area $macro_area
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+        incr tap_count
+    }
+    if {![$master isBlock]} {
+        set placed_area [expr {$placed_area + [master_area $master]}]
+    }
+}
+puts [format "floorplan: %d taps, utilization %.1f%% now and %.1f%% with the scan twins" $tap_count \
+    [expr {100 * $placed_area / ($width * $height)}] \
+    [expr {100 * ($placed_area + $scan_area) / ($width * $height)}]]
+
+# SCAN FLOPS
+source flow/scan/swap_flops.tcl
+
+write_stage 1_floorplan

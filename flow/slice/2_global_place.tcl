@@ -1,0 +1,19 @@
+source flow/slice/setup.tcl
+
+read_db $build_dir/1_floorplan.odb
+read_sdc constraints/$design.sdc
+load_session_settings
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# FIRST PLACEMENT
+global_placement -timing_driven -density 0.6 -random_seed 1
+
+# SCAN CHAINS
+source flow/scan/stitch_chains.tcl
+
+# PLACEMENT WITH THE CHAINS
+global_placement -incremental -timing_driven -density 0.6 -random_seed 1
+
+write_stage 2_global_place
