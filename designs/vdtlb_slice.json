@@ -38,7 +38,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=random +seed=1"
+      "+test=random_mixed +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
