@@ -2,7 +2,7 @@
 module vdtlb_slice
   import vdtlb_pkg::*;
 #(
-  parameter int GB_ENTRIES = 8                  // 4 to 16
+  parameter int GB_ENTRIES = 16                 // 4 to 16
 ) (
   input  logic                  clk_core,
   input  logic                  rst_n,

@@ -2,7 +2,7 @@
 module vdtlb_slice_gb
   import vdtlb_pkg::*;
 #(
-  parameter int GB_ENTRIES = 8,
+  parameter int GB_ENTRIES = 16,
   localparam int INDEX_BITS = $clog2(GB_ENTRIES)
 ) (
   input  logic                  clk,
