@@ -21,7 +21,11 @@ set out_dir build/$level
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
-set_thread_count 4
+set threads 4
+if {[info exists env(THREADS)] && $env(THREADS) ne ""} {
+    set threads $env(THREADS)
+}
+set_thread_count $threads
 
 # LIBRARIES
 set platform $env(FLOW_HOME)/platforms/asap7
@@ -95,7 +99,10 @@ report_checks -path_count 20 > $report_dir/synth_paths.txt
 report_estimate -path_count 4 > $report_dir/synth_estimate.txt
 
 # CELL COUNTS BY TYPE AND VT
-proc cell_type {cell_name} {
+proc cell_type {cell cell_name} {
+    if {[get_property $cell is_macro]} {
+        return macro
+    }
     switch -glob -- $cell_name {
         fakeram* { return macro }
         DFF* - SDF* { return flop }
@@ -123,11 +130,23 @@ foreach type $types {
         set area($type,$vt) 0.0
     }
 }
+# A black box, read without a timing view, has no area and is counted as a macro of none.
+set boxes {}
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
-    set key [cell_type $master],[cell_vt $master]
+    set cell_area [get_property $cell area]
+    if {$cell_area eq ""} {
+        lappend boxes [get_full_name $cell]
+        set key macro,none
+        set cell_area 0.0
+    } else {
+        set key [cell_type $cell $master],[cell_vt $master]
+    }
     incr count($key)
-    set area($key) [expr {$area($key) + [get_property $cell area]}]
+    set area($key) [expr {$area($key) + $cell_area}]
+}
+if {[llength $boxes]} {
+    puts "synth.tcl: [llength $boxes] instances without a timing view, such as [lindex $boxes 0]"
 }
 
 set total_cells 0
@@ -161,4 +180,15 @@ if {$slvt_share > $slvt_limit} {
 }
 write_netlist $out_dir/synth.v
 write_register_record $out_dir/$top.registers.tsv
-write_cell_counts -netlist $out_dir/synth.v -top $top $report_dir/synth_cell_counts.txt
+# The counts read the netlist back, and a black box can only be read with its timing view.
+if {[llength $boxes]} {
+    puts "synth.tcl: no synth_cell_counts.txt, since [llength $boxes] instances have no timing view"
+    exit 0
+}
+set count_options {}
+if {[info exists env(SYNTH_EXTRA_LIBS)]} {
+    foreach lib $env(SYNTH_EXTRA_LIBS) {
+        lappend count_options -macro_lib $lib
+    }
+}
+write_cell_counts -netlist $out_dir/synth.v -top $top {*}$count_options $report_dir/synth_cell_counts.txt

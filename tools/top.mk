@@ -4,15 +4,18 @@ TOP_LOGS := $(TOP_BUILD)/logs
 TOP_RTL := $(filter-out rtl/vdtlb_slice.sv rtl/vdtlb_slice_%.sv rtl/vdtlb_sram_%.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC := constraints/vdtlb_top.sdc constraints/vdtlb_top_func.sdc constraints/vdtlb_top_shift.sdc
 TOP_NETLIST := $(TOP_BUILD)/synth.v
-TOP_LIBRARIES := flow/top/libraries.tcl
-SLICE_LEF ?= build/slice/vdtlb_slice.lef
-SLICE_LIB ?= build/slice/vdtlb_slice_ss.lib
+TOP_LIBRARIES := flow/top/libraries.tcl flow/top/checks.tcl
 THREADS ?= 4
+
+# The slice views are named by their full path, which no rule of the slice flow has as a target, so a
+# top build takes the newest views as they are and never starts the slice flow itself.
+SLICE_LEF ?= $(abspath build/slice/vdtlb_slice.lef)
+SLICE_LIB ?= $(abspath build/slice/vdtlb_slice_ss.lib)
 
 TOP_LAYPNR := TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) \
 	THREADS=$(THREADS) laypnr -threads $(THREADS) -exit
 
-.PHONY: top-synth top-floorplan top-power top-place top-timing top-early top-clean
+.PHONY: top-synth top-floorplan top-power top-place top-timing top-early top-early-synth top-clean
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
@@ -70,7 +73,10 @@ $(TOP_BUILD)/reports/3_place_crossings.txt: $(TOP_STAMPS)/timing.sha
 
 # EARLY SIGN-OFF
 top-early: $(TOP_BUILD)/reports/3_place_crossings.txt
-	signoff run signoff/vdtlb_top.toml --early $(TOP_BUILD)/3_place.def
+	signoff run signoff/vdtlb_top.toml --early $(TOP_BUILD)/3_place.def -j $(THREADS)
+
+top-early-synth: $(TOP_NETLIST)
+	signoff run signoff/vdtlb_top.toml --early $(TOP_NETLIST) -j $(THREADS)
 
 top-clean:
 	rm -rf $(TOP_BUILD)
