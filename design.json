@@ -47,7 +47,7 @@
     {
       "port": "rst_fab_n",
       "active": "low",
-      "sync": false
+      "sync": true
     }
   ],
   "bench": {

@@ -1,7 +1,6 @@
-if {![info exists clk_core_period]} {
+if {![info exists top_mode]} {
+    set top_mode flow
     set clk_core_period 833
-}
-if {![info exists clk_fab_period]} {
     set clk_fab_period 2000
 }
 
@@ -47,7 +46,9 @@ set_output_delay {*}$core_outside -max 420 $host_outputs
 set_output_delay {*}$core_outside -min 0 $host_outputs
 
 # AHB-Lite, north edge
-set ahb_inputs [get_ports -filter "direction == input" ahb_*]
+# rst_fab_n is the bus reset. The bus releases it on a clk_fab edge and the address-phase registers reset
+# straight from it, so it is timed as a synchronous bus input, with no exception.
+set ahb_inputs [get_ports -filter "direction == input" {ahb_* rst_fab_n}]
 set ahb_outputs [get_ports -filter "direction == output" ahb_*]
 set_input_delay {*}$fab_outside -max 1000 $ahb_inputs
 set_input_delay {*}$fab_outside -min 0 $ahb_inputs
@@ -64,25 +65,62 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 300 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
-# RESETS
+if {$top_mode eq "flow"} {
+    # The flow leaves scan_en and test_mode free so that shift paths get hold repair. Both switch only in
+    # test, where both clocks run at 10 ns, so their paths get twelve core or five fabric cycles. The hold
+    # counts are taken at the capture clock too, since these inputs are timed from clk_core.
+    set test_ports [get_ports {scan_en test_mode}]
+    set_multicycle_path -setup 12 -from $test_ports -to [get_clocks clk_core]
+    set_multicycle_path -hold -end 11 -from $test_ports -to [get_clocks clk_core]
+    set_multicycle_path -setup 5 -from $test_ports -to [get_clocks clk_fab]
+    set_multicycle_path -hold -end 4 -from $test_ports -to [get_clocks clk_fab]
+}
+
+# CORE RESET
+# rst_core_n is asynchronous and enters the two-stage synchronizer u_core_reset. It is bounded to one core
+# cycle for the test_mode bypass, and has no hold check because the second stage absorbs a miss at the
+# first.
 set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
-set_input_delay {*}$fab_outside 0 [get_ports rst_fab_n]
-# Asynchronous resets into two-stage synchronizers, bounded to one cycle for the test_mode bypass.
-set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}]
-# The synchronizer stages absorb a hold miss at the first flop.
-set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
 
-# CLOCK CROSSINGS
-# The only paths between the clocks are the AHB request and acknowledge into their synchronizers, the
-# core reset state seen by the fabric side, and the held address, data and read-data registers that
-# the handshake qualifies. Each is bounded to one core cycle, so a held field has settled before the
-# synchronized request or acknowledge can select it.
+# REGISTER HANDSHAKE, FABRIC TO CORE
+# The request is asynchronous at u_request_sync. One core cycle bounds its settling time at the first stage.
+set request_start [get_cells {u_ahb.request$*}]
+set request_end [get_pins {u_registers.u_request_sync.first_stage$*/D}]
+set_max_delay $clk_core_period -ignore_clock_latency -from $request_start -to $request_end
+# The request level is held until the acknowledge returns, so the first stage needs no hold check.
+set_false_path -hold -from $request_start -to $request_end
 
-# Fabric to core: request into its synchronizer, and the held address and data that it qualifies.
-set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
-# The handshake holds the address and data stable until the acknowledge returns.
-set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
-# Core to fabric: acknowledge and core reset state into their synchronizers, and the held read data.
-set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
-# The handshake holds the read data stable until the request falls.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
+# The held address, write bit and data load on the same fabric edge as the request, and the access copy
+# takes them two core cycles (1666 ps) after the request reaches the first synchronizer stage. The bound
+# of 1.6 ns is longer than the request bound and shorter than those two cycles, so they have settled when
+# they are copied, whatever the request path takes.
+set held_start [get_cells {u_ahb.held_address[*]$* u_ahb.held_write$* u_ahb.held_data[*]$*}]
+set held_end [get_pins {u_registers.access_address[*]$*/D u_registers.access_write$*/D u_registers.access_data[*]$*/D}]
+set_max_delay 1600 -ignore_clock_latency -from $held_start -to $held_end
+# The held registers load only under the handshake and stay stable until the acknowledge returns.
+set_false_path -hold -from $held_start -to $held_end
+
+# REGISTER HANDSHAKE, CORE TO FABRIC
+# The acknowledge is asynchronous at u_acknowledge_sync. One core cycle bounds its settling time.
+set acknowledge_start [get_cells {u_registers.acknowledge$*}]
+set acknowledge_end [get_pins {u_ahb.u_acknowledge_sync.first_stage$*/D}]
+set_max_delay $clk_core_period -ignore_clock_latency -from $acknowledge_start -to $acknowledge_end
+# The acknowledge level is held until the request falls.
+set_false_path -hold -from $acknowledge_start -to $acknowledge_end
+
+# The synchronized core reset is sampled by u_core_sync on the fabric side, with the same bound.
+set core_state_start [get_cells {u_core_reset.second_stage$*}]
+set core_state_end [get_pins {u_ahb.u_core_sync.first_stage$*/D}]
+set_max_delay $clk_core_period -ignore_clock_latency -from $core_state_start -to $core_state_end
+# The core reset state changes only at a reset, which the two stages of u_core_sync absorb.
+set_false_path -hold -from $core_state_start -to $core_state_end
+
+# The read data loads on the same core edge as the acknowledge, and hrdata takes it two fabric cycles
+# after the acknowledge reaches the first stage. The bound of the held fields is used here too.
+set read_start [get_cells {u_registers.read_data[*]$*}]
+set read_end [get_pins {u_ahb.ahb_hrdata[*]$*/D}]
+set_max_delay 1600 -ignore_clock_latency -from $read_start -to $read_end
+# The read data stays stable until the request falls.
+set_false_path -hold -from $read_start -to $read_end

@@ -1,3 +1,4 @@
+set top_mode func
 set clk_core_period 833
 set clk_fab_period 2000
 

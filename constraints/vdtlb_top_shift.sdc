@@ -1,3 +1,4 @@
+set top_mode shift
 set clk_core_period 10000
 set clk_fab_period 10000
 

@@ -28,6 +28,77 @@ name = "fakeram_256x128"
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# clocks, resets and test ports, north edge
+[[timing.port]]
+name = "rst_fab_n"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.3]
+load_ff = 4.0
+
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_core_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# every port in scan shift, at 10 ns
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "core reset, asynchronous to the core clock, into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer in scan test"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request", "u_registers.acknowledge", "core_rst_n"]
+reason = "four-phase request and acknowledge between the clocks, and the core reset state seen by the fabric side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.held_address", "u_ahb.held_write", "u_ahb.held_data", "u_registers.read_data"]
+reason = "held address, write flag, write data and read data, stable from before the request or acknowledge that selects them until it falls"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,8 +1,9 @@
 source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/checks.tcl
 
 read_verilog $env(TOP_NETLIST)
 link_design vdtlb_top
-read_sdc constraints/vdtlb_top.sdc
+read_checked_sdc constraints/vdtlb_top.sdc
 source $platform/setRC.tcl
 
 set block [ord::get_db_block]
@@ -149,54 +150,92 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 0
 # Each region holds the registers of its units. Logic between registers has no region and settles
 # beside them. A region is as long as its registers need at a quarter of its area, so the rest is left
 # to their logic and to repair buffers.
-proc make_region {name left bottom right top patterns} {
-    set block [ord::get_db_block]
-    set members {}
+proc unit_cells {patterns} {
+    set cells {}
     foreach pattern $patterns {
         set found [get_cells -quiet $pattern]
         if {![llength $found]} {
-            error "floorplan: region $name: no cell matches $pattern"
+            error "floorplan: no cell matches $pattern"
         }
-        lappend members {*}$found
+        lappend cells {*}$found
     }
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
-    set group [odb::dbGroup_create $region $name]
-    foreach cell $members {
-        $group addInst [$block findInst [get_full_name $cell]]
-    }
-    puts [format "floorplan: region %s %.1f %.1f %.1f %.1f um, %d cells" $name $left $bottom $right $top [llength $members]]
+    return $cells
 }
 
-proc member_area {patterns} {
+proc cell_area {cells} {
     set area 0.0
-    foreach pattern $patterns {
-        foreach cell [get_cells -quiet $pattern] {
-            set area [expr {$area + [get_property [get_lib_cells -of_objects $cell] area]}]
-        }
+    foreach cell $cells {
+        set area [expr {$area + [get_property [get_lib_cells -of_objects $cell] area]}]
     }
     return $area
 }
 
+proc region_length {cells} {
+    global spine_height
+    return [expr {max(20.0, [cell_area $cells] / (0.25 * $spine_height))}]
+}
+
+proc make_region {name left bottom right top cells} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
+    set group [odb::dbGroup_create $region $name]
+    foreach cell $cells {
+        $group addInst [$block findInst [get_full_name $cell]]
+    }
+    puts [format "floorplan: region %s %.1f %.1f %.1f %.1f um, %d cells" $name $left $bottom $right $top [llength $cells]]
+}
+
 set spine_height [expr {$spine_top - $spine_bottom}]
-set west_units {u_rx_buffer* u_tx_buffer* u_rx_tags* u_tx_tags* u_rx_responses* u_tx_responses* u_dispatch* u_drain_check*}
-set east_units {u_fill* u_inv*}
-set centre_units {u_registers*}
-set fabric_units {u_ahb* u_core_reset* u_fab_reset*}
+set dispatch_cells [unit_cells {u_dispatch.lka_* u_dispatch.lkb_*}]
+set west_cells [delete_from_list [unit_cells {u_rx_buffer* u_tx_buffer* u_rx_tags* u_tx_tags* u_rx_responses*
+    u_tx_responses* u_dispatch* u_drain_check*}] $dispatch_cells]
+set east_cells [unit_cells {u_fill* u_inv*}]
+set centre_cells [unit_cells {u_registers*}]
+set fabric_cells [unit_cells {u_ahb* u_core_reset* u_fab_reset*}]
 
-set west_length [expr {max(20.0, [member_area $west_units] / (0.25 * $spine_height))}]
-make_region spine_west $core_left $spine_bottom [expr {$core_left + $west_length}] $spine_top $west_units
-
-set east_length [expr {max(20.0, [member_area $east_units] / (0.25 * $spine_height))}]
-make_region spine_east [expr {$core_right - $east_length}] $spine_bottom $core_right $spine_top $east_units
+make_region spine_west $core_left $spine_bottom [expr {$core_left + [region_length $west_cells]}] $spine_top \
+    $west_cells
+make_region spine_east [expr {$core_right - [region_length $east_cells]}] $spine_bottom $core_right $spine_top \
+    $east_cells
 
 set centre_x [expr {($centre_left + $centre_right) / 2}]
-set centre_length [expr {max(20.0, [member_area $centre_units] / (0.25 * $spine_height))}]
+set centre_length [region_length $centre_cells]
 make_region spine_centre [expr {$centre_x - $centre_length / 2}] $spine_bottom \
-    [expr {$centre_x + $centre_length / 2}] $spine_top $centre_units
+    [expr {$centre_x + $centre_length / 2}] $spine_top $centre_cells
 
-make_region centre_channel $centre_left $spine_top $centre_right $core_top $fabric_units
+make_region centre_channel $centre_left $spine_top $centre_right $core_top $fabric_cells
+
+# From the west end, the lookup buses would cross about 500 um to the far column, more than their
+# 600 ps allow. The dispatch registers stand at the mean x of the lookup pins instead, which halves the
+# longest crossing. The path into them from the request buffers grows by the same distance, and keeps
+# about 40 ps of slack at placement.
+set pin_x_sum 0.0
+set pin_count 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![string match {lk[ab]_*} [[$iterm getMTerm] getName]]} continue
+        set box [$iterm getBBox]
+        set pin_x_sum [expr {$pin_x_sum + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+        incr pin_count
+    }
+}
+set dispatch_x [expr {$pin_x_sum / $pin_count}]
+set dispatch_length [region_length $dispatch_cells]
+make_region spine_dispatch [expr {$dispatch_x - $dispatch_length / 2}] $spine_bottom \
+    [expr {$dispatch_x + $dispatch_length / 2}] $spine_top $dispatch_cells
+
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+# CHECKS
+check_constraints 1_floorplan
+check_macros 1_floorplan
+check_supplies 1_floorplan
 
 # OUTPUT
 write_db $build_dir/1_floorplan.odb

@@ -1,7 +1,8 @@
 source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/checks.tcl
 
 read_db $build_dir/1_floorplan.odb
-read_sdc constraints/vdtlb_top.sdc
+read_checked_sdc constraints/vdtlb_top.sdc
 
 # TAPS
 # Row pieces under 14 um are dropped, which clears the plain channels and keeps the 15 um rows of the
@@ -10,10 +11,10 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
     -halo_width_x 0.5 -halo_width_y 0.54 -row_min_width 14
 
 # SUPPLY NETS
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+# The connection rules are kept in the database from the floorplan, and now reach the taps too.
 set_voltage_domain -name CORE -power VDD -ground VSS
 global_connect
+check_supplies 2_power
 
 # CORE GRID
 # Rails on M1 and M2 follow the rows of the spine and the centre channel, with M5 and M6 straps over

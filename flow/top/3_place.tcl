@@ -1,7 +1,8 @@
 source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/checks.tcl
 
 read_db $build_dir/2_power.odb
-read_sdc constraints/vdtlb_top.sdc
+read_checked_sdc constraints/vdtlb_top.sdc
 source $platform/setRC.tcl
 
 # ROUTING LAYERS
@@ -12,6 +13,10 @@ set_routing_layers -signal M1-M7 -clock M4-M7
 # The top logic fills about a tenth of the spine, so the density is a local target that packs each
 # unit around its registers.
 global_placement -timing_driven -routability_driven -density 0.6
+
+check_constraints 3_global_place
+check_macros 3_global_place
+check_supplies 3_global_place
 
 # The regions hold the registers during global placement only. Repair buffers join the group of their
 # driver, and the legalizer keeps other cells out of a region, so both would drag cells far from where
@@ -24,11 +29,35 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
-# REPAIR
-# Crossings run up to 480 um along the spine, so nets are cut at 180 um before timing repair, and the
-# slews that timing repair leaves are mended after it.
+# SLICE BUDGETS
+# Repair aims at the slice budgets, 30 ps inside them for the wires of routing, and not at the slice
+# timing view, whose clock latency no tree matches yet. The timer takes the uncertainty, latency and
+# setup time of the view off a max delay to a slice input, so these are added back pin by pin. Global
+# placement drops exceptions on pins, so the bounds are set after it, and only in this session.
+# scan_en and test_mode are left out, since a max delay would replace their multicycle paths.
 estimate_parasitics -placement
-repair_design -max_wire_length 180
+set repair_budget 570.0
+set clock_period [sta::time_sta_ui [[lindex [get_clocks clk_core] 0] period]]
+set budget_inputs [get_pins -filter "direction == input" u_slice*/*]
+set budget_inputs [delete_from_list $budget_inputs [get_pins {u_slice*/clk_core u_slice*/scan_en u_slice*/test_mode}]]
+set input_ends [find_timing_paths -to $budget_inputs -path_delay max -group_path_count [llength $budget_inputs] \
+    -endpoint_path_count 1]
+foreach end $input_ends {
+    set required [sta::time_sta_ui [$end data_required_time]]
+    set_max_delay [expr {$repair_budget + $clock_period - $required}] -to [$end pin]
+}
+set budget_outputs [get_pins -filter "direction == output" u_slice*/*]
+set_max_delay $repair_budget -from $budget_outputs
+puts [format "budgets: %d slice inputs and %d slice outputs held to %.0f ps" [llength $input_ends] \
+    [llength $budget_outputs] $repair_budget]
+
+# REPAIR
+# The broadcast buses run up to 500 um along the spine with eight loads of about 13 fF. Nets are cut
+# at 100 um with a third of the slew limit in hand before timing repair, which may then choose among
+# all buffers. Cell area counts for little in a spine that is a tenth full. The slews left after timing
+# repair are mended at a cut of 180 um, since a finer cut there adds buffers that no timing repair sees.
+set_opt_config -close_reachable 1 -area_per_period 20 -disable_buffer_pruning 1 -effort high
+repair_design -max_wire_length 100 -slew_margin 30
 repair_timing -setup -skip_pin_swap
 repair_design -max_wire_length 180
 
@@ -36,6 +65,15 @@ repair_design -max_wire_length 180
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Repair buffers come without supply connections.
+global_connect
+check_macros 3_place
+check_supplies 3_place
+
+# BUDGET REPORT
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format end -digits 1 > $report_dir/3_place_budgets.txt
 
 # OUTPUT
 write_db $build_dir/3_place.odb

@@ -20,10 +20,6 @@ foreach vt {RVT LVT SLVT} {
     }
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-# Until the slice has its own timing view the slice is a black box, and paths into and out of it are
-# not timed.
-if {[info exists env(SLICE_LIB)] && [file exists $env(SLICE_LIB)]} {
-    read_liberty $env(SLICE_LIB)
-}
+read_liberty $env(SLICE_LIB)
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG*}
