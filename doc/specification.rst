@@ -424,8 +424,11 @@ Timing budgets
 --------------
 
 Every slice input is registered at the pin and every output comes from a
-flop at the pin. The budgets count from the mean clock arrival at the slice's
-registers, at which the top's flops are clocked too.
+flop at the pin. The fill and walk pin registers hold their contents by a
+plain enable rather than a clock gate, since a gate there would take its
+enable straight from ``fl_valid`` or ``iv_start`` and sit higher in the
+clock tree than the registers. The budgets count from the mean clock arrival
+at the slice's registers, at which the top's flops are clocked too.
 
 =========================== ============ ============
 slice port                  max (ns)     min (ns)

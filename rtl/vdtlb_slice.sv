@@ -541,7 +541,6 @@ module vdtlb_slice
   vdtlb_slice_walk u_walk (
     .clk          (clk_core),
     .reset        (reset),
-    .scan_en      (scan_en),
     .iv_start     (iv_start),
     .iv_op        (iv_op),
     .iv_va        (iv_va),

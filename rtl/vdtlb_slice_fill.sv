@@ -92,7 +92,6 @@ module vdtlb_slice_fill
   logic [4:0]                age_after;
   logic                      accept;
   logic                      arrival_drop;
-  logic                      pin_clk;
   logic                      hold_clk;
   logic                      capture;
   logic                      capture_data;
@@ -126,24 +125,21 @@ module vdtlb_slice_fill
 
   // PIN REGISTERS
   // The pin register is also the holding register, and loads only when a fill is taken. The top
-  // sends no fill before the last one is done, and one that comes early is ignored.
+  // sends no fill before the last one is done, and one that comes early is ignored. It loads by a
+  // plain enable, since a clock gate here would take its enable straight from the fl_valid pin and
+  // miss the input budget.
   assign accept = fl_valid & ~valid_q & (state_q == IDLE);
 
-  vdtlb_clock_gate u_pin_gate (
-    .clk         (clk),
-    .enable      (accept | reset),
-    .test_enable (scan_en),
-    .gated_clk   (pin_clk)
-  );
-
-  always_ff @(posedge pin_clk) begin
-    entry.va <= fl_va;
-    entry.pasid <= fl_pasid;
-    entry.fn <= fl_fn;
-    entry.pa <= fl_pa;
-    entry.perm <= fl_perm;
-    size <= fl_size;
-    mask_q <= fl_mask;
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      entry.va <= fl_va;
+      entry.pasid <= fl_pasid;
+      entry.fn <= fl_fn;
+      entry.pa <= fl_pa;
+      entry.perm <= fl_perm;
+      size <= fl_size;
+      mask_q <= fl_mask;
+    end
   end
 
   // SET INDICES

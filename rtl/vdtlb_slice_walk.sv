@@ -4,7 +4,6 @@ module vdtlb_slice_walk
 (
   input  logic                  clk,
   input  logic                  reset,
-  input  logic                  scan_en,
 
   // WALK PINS
   input  logic                  iv_start,
@@ -42,30 +41,23 @@ module vdtlb_slice_walk
   logic [8:0]            steps_q;
   logic signed [10:0]    lag_q;
   logic                  accept;
-  logic                  gated_clk;
   logic [8:0]            steps_after;
   logic signed [10:0]    lag_after;
 
   // DESCRIPTOR REGISTER
   // The pin register holds the descriptor for the whole walk. A start while a walk is active is
-  // ignored.
+  // ignored. It loads by a plain enable, since a clock gate here would take its enable straight
+  // from the iv_start pin and miss the input budget.
   assign accept = iv_start & ~in_progress;
 
-  vdtlb_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (accept | reset),
-    .test_enable (scan_en),
-    .gated_clk   (gated_clk)
-  );
-
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       desc_op <= '0;
       desc_va <= '0;
       desc_range <= '0;
       desc_pasid <= '0;
       desc_fn <= '0;
-    end else begin
+    end else if (accept) begin
       desc_op <= iv_op;
       desc_va <= iv_va;
       desc_range <= iv_range;

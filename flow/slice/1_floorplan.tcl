@@ -99,9 +99,13 @@ foreach {first second} $ways pair {0 1} {
     place_macro -macro_name $second -location [list [expr {$base + $way_width + $pair_channel}] 0] -orientation R0 -exact
 }
 
-# The 64x256 stack sits in the south-east corner with its pins facing west.
+# The 64x256 stack sits in the south-east corner with its pins facing west. The two macros stand
+# 2.16 um apart, because pins lie at their corners and the router cannot reach a pin that touches the
+# other macro. The gap is a whole number of rows and of M4 tracks (0.048 um), so the upper macro's
+# pins stay on track.
+set bank_gap 2.16
 place_macro -macro_name [lindex $banks 0] -location [list $bank_x 0] -orientation R0 -exact
-place_macro -macro_name [lindex $banks 1] -location [list $bank_x $bank_height] -orientation R0 -exact
+place_macro -macro_name [lindex $banks 1] -location [list $bank_x [expr {$bank_height + $bank_gap}]] -orientation R0 -exact
 
 foreach name [concat $ways $banks] {
     set inst [$block findInst $name]
@@ -184,10 +188,12 @@ if {[llength [lsearch -all -not -exact $pin_order {}]] != $signal_ports} {
     error "floorplan: the pin order does not cover every signal port"
 }
 
-# Pins are kept off the M5 supply straps (0.3 to 0.612 um in every 5.4 um, with 0.1 um clearance).
+# Pins are kept off the M5 supply straps, which are centred at 0.3 and 0.492 um in every 5.4 um and
+# cover 0.24 to 0.552 um. A pin centre keeps 0.06 um from them, since the straps are five tracks wide
+# and need more than the minimum spacing.
 proc clear_of_straps {x} {
     set phase [expr {fmod($x, 5.4)}]
-    expr {$phase < 0.2 || $phase > 0.712}
+    expr {$phase < 0.168 || $phase > 0.624}
 }
 
 set pin_margin 3.0

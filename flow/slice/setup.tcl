@@ -20,23 +20,37 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 
 # LIBRARIES
-# The flow times at SS alone. The timing views take FF from SLICE_CORNER.
-set corner SS
-if {[info exists ::env(SLICE_CORNER)]} {
-    set corner $::env(SLICE_CORNER)
-}
-set library_dates {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120 SEQ 220123}
-foreach vt {RVT LVT SLVT} {
-    dict for {group date} $library_dates {
-        set library [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib*]
-        if {[llength $library] != 1} {
-            error "setup: no single $group $vt library for corner $corner"
-        }
-        read_liberty $library
+# Placement times at SS alone. The clock tree, routing and ECO stages set corners to {SS FF} before
+# sourcing this file, and the timing views take one corner from SLICE_CORNER.
+if {![info exists corners]} {
+    set corners SS
+    if {[info exists ::env(SLICE_CORNER)]} {
+        set corners $::env(SLICE_CORNER)
     }
 }
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram7_64x256.lib
+set corner [lindex $corners 0]
+set corner_option {}
+if {[llength $corners] > 1} {
+    define_corners {*}[lmap name $corners {string tolower $name}]
+}
+set library_dates {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120 SEQ 220123}
+foreach name $corners {
+    if {[llength $corners] > 1} {
+        set corner_option [list -corner [string tolower $name]]
+    }
+    foreach vt {RVT LVT SLVT} {
+        dict for {group date} $library_dates {
+            set library [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${name}_nldm_$date.lib*]
+            if {[llength $library] != 1} {
+                error "setup: no single $group $vt library for corner $name"
+            }
+            read_liberty {*}$corner_option $library
+        }
+    }
+    # The SRAM views are typical only and serve every corner, with the derate of the SDC.
+    read_liberty {*}$corner_option $lib_dir/fakeram_256x128.lib
+    read_liberty {*}$corner_option $lib_dir/fakeram7_64x256.lib
+}
 
 # Called after the design is loaded, since the barred cells and wire values live in the session.
 proc load_session_settings {} {
@@ -44,6 +58,17 @@ proc load_session_settings {} {
     source $platform/setRC.tcl
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* DHL* DLL* ICG* SDFL*}
     set_routing_layers -signal M2-M6 -clock M4-M6
+}
+
+# FILL
+# Fillers follow the implant of their neighbours, so every Vt has its own. Decaps go first, largest
+# first.
+set filler_cells {}
+foreach flavor {R L SL} {
+    foreach size {10 6 4 2 1} {
+        lappend filler_cells DECAPx${size}_ASAP7_75t_$flavor
+    }
+    lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
 
 proc write_stage {name} {
