@@ -1,0 +1,32 @@
+THREADS ?= 4
+
+.PHONY: all handoff signoff signoff-slice signoff-top own-checks
+
+all: handoff
+
+include tools/slice.mk
+include tools/top.mk
+include tools/checks.mk
+include tools/eqcheck.mk
+include model/model.mk
+
+# HAND-OFF VIEWS
+# The top reads the slice's views by path, so the slice is finished first.
+handoff:
+	$(MAKE) slice-handoff
+	$(MAKE) top-gds
+
+# SIGN-OFF
+# One whole run at a time, slice first, then the project's own checks.
+signoff: handoff
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+	$(MAKE) own-checks
+
+signoff-slice:
+	signoff run signoff/vdtlb_slice.toml -j $(THREADS)
+
+signoff-top:
+	signoff run signoff/vdtlb_top.toml -j $(THREADS)
+
+own-checks: floorplan-check floorplan-check-fault xcheck xcheck-fault slice-eqcheck
