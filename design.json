@@ -55,20 +55,30 @@
     "files": [
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeram7_64x256.sv",
-      "tb/model/vdtlb_model_pkg.sv",
       "tb/top/vdtlb_top_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +seed=1",
+      "+test=race +seed=2",
+      "+test=hold +seed=3",
+      "+test=pages +seed=4",
+      "+test=registers +seed=5",
+      "+test=reset_handshake +seed=6",
+      "+test=reset_core +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_fab +seed=8",
+      "+test=reset_both +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=random +seed=10",
+      "+test=random +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_core +seed=12"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/model/vdtlb_model_pkg.sv",
   "macros": [
-    "vdtlb_slice",
     "fakeram_256x128",
     "fakeram7_64x256"
   ],

@@ -38,7 +38,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=random_mixed +seed=1"
+      "+test=random_mixed +seed=1",
+      "+test=set_sweep +seed=2",
+      "+test=random_full_load +seed=3",
+      "+test=evict_during_walk +seed=4",
+      "+test=fill_across_walk_start +seed=5",
+      "+test=walk_pace_full_load +seed=6",
+      "+test=fill_wait_full_load +seed=7",
+      "+test=sizes_and_masks +seed=8",
+      "+test=response_fields +seed=9",
+      "+test=range_walks +seed=10",
+      "+test=reset_from_random_state +seed=11 +verilator+rand+reset+2",
+      "+test=reset_mid_traffic +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
