@@ -249,7 +249,10 @@ Walk steps take the idle cycles before new fill probes, and a fill that has
 already been probed writes first. A slice raises ``st_slot_req`` while a walk
 is behind a pace of one step in three cycles (while three times the steps
 issued is no more than the cycles since the walk began), and also while a
-fill has waited 16 cycles or more since it arrived. While ``st_slot_req`` is
+fill has waited 16 cycles or more since it arrived and no walk steps remain
+to be issued. A fill that waits behind walk steps asks for nothing of its
+own, because under spread load every slice holds such a fill during a walk
+and the idle cycles it would claim cost sustained throughput. While ``st_slot_req`` is
 seen, the dispatcher leaves that slice one cycle in three free of lookups, so
 a walk never takes more than 768 cycles and a fill never waits without bound
 under a full lookup load.

@@ -678,6 +678,8 @@ module vdtlb_slice
   end
 
   // STATUS REGISTERS
+  // A fill that waits behind walk steps asks for no cycles of its own: the walk's pace decides,
+  // and the fill goes once its steps are issued.
   always_ff @(posedge clk_core) begin
     if (reset) begin
       st_slot_req <= 1'b0;
@@ -685,7 +687,7 @@ module vdtlb_slice
       st_fill_done <= 1'b0;
       st_fill_drop <= 1'b0;
     end else begin
-      st_slot_req <= walk_slot_request | fill_slot_request;
+      st_slot_req <= walk_slot_request | (fill_slot_request & ~walk_step_wanted);
       st_walk_done <= s1_walk_last;
       st_fill_done <= fill_done;
       st_fill_drop <= fill_drop;
