@@ -5,23 +5,32 @@ TOP_RTL := $(filter-out rtl/vdtlb_slice.sv rtl/vdtlb_slice_%.sv rtl/vdtlb_sram_%
 TOP_SDC := constraints/vdtlb_top.sdc constraints/vdtlb_top_func.sdc constraints/vdtlb_top_shift.sdc
 TOP_NETLIST := $(TOP_BUILD)/synth.v
 TOP_LIBRARIES := flow/top/libraries.tcl flow/top/checks.tcl
+TOP_REPORTS := flow/top/reports.tcl
+TOP_FINAL := $(TOP_BUILD)/7_finish.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/vdtlb_top.v $(TOP_BUILD)/vdtlb_top.spef
 THREADS ?= 4
 
 # The slice views are named by their full path, which no rule of the slice flow has as a target, so a
 # top build takes the newest views as they are and never starts the slice flow itself.
 SLICE_LEF ?= $(abspath build/slice/vdtlb_slice.lef)
 SLICE_LIB ?= $(abspath build/slice/vdtlb_slice_ss.lib)
+SLICE_FAST_LIB ?= $(abspath build/slice/vdtlb_slice_ff.lib)
+SLICE_GDS ?= $(abspath build/slice/final.gds)
 
 TOP_LAYPNR := TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) \
-	THREADS=$(THREADS) laypnr -threads $(THREADS) -exit
+	SLICE_FAST_LIB=$(SLICE_FAST_LIB) THREADS=$(THREADS) laypnr -threads $(THREADS) -exit
 
-.PHONY: top-synth top-floorplan top-power top-place top-timing top-early top-early-synth top-clean
+.PHONY: top-synth top-floorplan top-power top-place top-timing top-cts top-route top-finish top-gds top-early \
+	top-early-synth top-clean
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 top-power: $(TOP_BUILD)/2_power.odb
 top-place: $(TOP_BUILD)/3_place.odb
 top-timing: $(TOP_BUILD)/reports/3_place_crossings.txt
+top-cts: $(TOP_BUILD)/5_cts.odb
+top-route: $(TOP_BUILD)/6_route.odb
+top-finish: $(TOP_BUILD)/7_finish.odb
+top-gds: $(TOP_BUILD)/final.gds
 
 # CONTENT STAMPS
 ifndef content_stamp
@@ -38,16 +47,33 @@ endif
 $(TOP_STAMPS)/synth.sha: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SLICE_LEF) $(SLICE_LIB) content-stamp-always
 	$(content_stamp)
 
-$(TOP_STAMPS)/floorplan.sha: $(TOP_NETLIST) $(TOP_LIBRARIES) flow/top/1_floorplan.tcl $(TOP_SDC) $(SLICE_LEF) content-stamp-always
+$(TOP_STAMPS)/floorplan.sha: $(TOP_NETLIST) $(TOP_LIBRARIES) flow/top/1_floorplan.tcl flow/top/swap_flops.tcl $(TOP_SDC) \
+		$(SLICE_LEF) content-stamp-always
 	$(content_stamp)
 
 $(TOP_STAMPS)/power.sha: $(TOP_BUILD)/1_floorplan.odb $(TOP_LIBRARIES) flow/top/2_power.tcl content-stamp-always
 	$(content_stamp)
 
-$(TOP_STAMPS)/place.sha: $(TOP_BUILD)/2_power.odb $(TOP_LIBRARIES) flow/top/3_place.tcl $(TOP_SDC) $(SLICE_LIB) content-stamp-always
+$(TOP_STAMPS)/place.sha: $(TOP_BUILD)/2_power.odb $(TOP_LIBRARIES) flow/top/3_place.tcl flow/top/stitch_chains.tcl $(TOP_SDC) \
+		$(SLICE_LIB) content-stamp-always
 	$(content_stamp)
 
 $(TOP_STAMPS)/timing.sha: $(TOP_BUILD)/3_place.odb $(TOP_LIBRARIES) flow/top/4_timing.tcl $(TOP_SDC) $(SLICE_LIB) content-stamp-always
+	$(content_stamp)
+
+$(TOP_STAMPS)/cts.sha: $(TOP_BUILD)/3_place.odb $(TOP_LIBRARIES) $(TOP_REPORTS) flow/top/5_cts.tcl $(TOP_SDC) \
+		$(SLICE_LIB) $(SLICE_FAST_LIB) content-stamp-always
+	$(content_stamp)
+
+$(TOP_STAMPS)/route.sha: $(TOP_BUILD)/5_cts.odb $(TOP_LIBRARIES) $(TOP_REPORTS) flow/top/6_route.tcl $(TOP_SDC) \
+		$(SLICE_LIB) $(SLICE_FAST_LIB) content-stamp-always
+	$(content_stamp)
+
+$(TOP_STAMPS)/finish.sha: $(TOP_BUILD)/6_route.odb $(TOP_LIBRARIES) $(TOP_REPORTS) flow/top/7_finish.tcl $(TOP_SDC) \
+		$(SLICE_LIB) $(SLICE_FAST_LIB) content-stamp-always
+	$(content_stamp)
+
+$(TOP_STAMPS)/gds.sha: $(TOP_BUILD)/final.def $(SLICE_LEF) $(SLICE_GDS) flow/top/stream_gds.py content-stamp-always
 	$(content_stamp)
 
 # SYNTHESIS
@@ -70,6 +96,22 @@ $(TOP_BUILD)/3_place.odb: $(TOP_STAMPS)/place.sha
 
 $(TOP_BUILD)/reports/3_place_crossings.txt: $(TOP_STAMPS)/timing.sha
 	$(TOP_LAYPNR) flow/top/4_timing.tcl > $(TOP_LOGS)/4_timing.log 2>&1
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_STAMPS)/cts.sha
+	$(TOP_LAYPNR) flow/top/5_cts.tcl > $(TOP_LOGS)/5_cts.log 2>&1
+
+# The route stage stops itself when the global route overflows or setup is far behind.
+$(TOP_BUILD)/6_route.odb: $(TOP_STAMPS)/route.sha
+	$(TOP_LAYPNR) flow/top/6_route.tcl > $(TOP_LOGS)/6_route.log 2>&1
+
+$(TOP_FINAL) &: $(TOP_STAMPS)/finish.sha
+	$(TOP_LAYPNR) flow/top/7_finish.tcl > $(TOP_LOGS)/7_finish.log 2>&1
+
+# GDS
+# KLayout merges the routed top with the slice layout and the cell layouts of the kit.
+$(TOP_BUILD)/final.gds: $(TOP_STAMPS)/gds.sha
+	SLICE_LEF=$(SLICE_LEF) SLICE_GDS=$(SLICE_GDS) klayout -zz -r flow/top/stream_gds.py \
+		-rd def_file=$(TOP_BUILD)/final.def -rd gds_file=$@ > $(TOP_LOGS)/stream_gds.log 2>&1
 
 # EARLY SIGN-OFF
 top-early: $(TOP_BUILD)/reports/3_place_crossings.txt
