@@ -76,11 +76,30 @@ if {$top_mode eq "flow"} {
     set_multicycle_path -hold -end 4 -from $test_ports -to [get_clocks clk_fab]
 }
 
+# SCAN PATHS BETWEEN THE CLOCKS
+# The chain that holds the clk_fab flops crosses between the clocks twice: from its scan_in port, which
+# is timed on clk_core, into the first clk_fab flop, and from the lockup latch into the first clk_core
+# flop. These paths carry data only while scan_en is high, and shift mode, with both clocks at 10 ns,
+# times them as synchronous paths. Outside shift mode they are asynchronous crossings, so they get the
+# one-cycle bound of the other crossings and no hold check.
+if {$top_mode ne "shift"} {
+    set scan_ports [get_ports {scan_in[*]}]
+    set_max_delay $clk_core_period -ignore_clock_latency -from $scan_ports -to [get_clocks clk_fab]
+    set_false_path -hold -from $scan_ports -to [get_clocks clk_fab]
+    # The lockup latches exist only once the chains are stitched after the first placement.
+    set lockups [get_cells -quiet scan_lockup_*]
+    if {[llength $lockups]} {
+        set_max_delay $clk_core_period -ignore_clock_latency -from $lockups -to [get_clocks clk_core]
+        set_false_path -hold -from $lockups -to [get_clocks clk_core]
+    }
+}
+
 # CORE RESET
 # rst_core_n is asynchronous and enters the two-stage synchronizer u_core_reset. It is bounded to one core
 # cycle for the test_mode bypass, and has no hold check because the second stage absorbs a miss at the
-# first.
-set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
+# first. Its input delay stays on the clock edge and not on the mean register arrival, because the bound
+# ignores clock latency and would otherwise lose the latency of the reference register.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 

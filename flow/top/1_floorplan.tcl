@@ -189,16 +189,14 @@ proc make_region {name left bottom right top cells} {
 
 set spine_height [expr {$spine_top - $spine_bottom}]
 set dispatch_cells [unit_cells {u_dispatch.lka_* u_dispatch.lkb_*}]
-set west_cells [delete_from_list [unit_cells {u_rx_buffer* u_tx_buffer* u_rx_tags* u_tx_tags* u_rx_responses*
-    u_tx_responses* u_dispatch* u_drain_check*}] $dispatch_cells]
-set east_cells [unit_cells {u_fill* u_inv*}]
 set centre_cells [unit_cells {u_registers*}]
 set fabric_cells [unit_cells {u_ahb* u_core_reset* u_fab_reset*}]
 
-make_region spine_west $core_left $spine_bottom [expr {$core_left + [region_length $west_cells]}] $spine_top \
-    $west_cells
-make_region spine_east [expr {$core_right - [region_length $east_cells]}] $spine_bottom $core_right $spine_top \
-    $east_cells
+# The units at the two ends of the spine get no region. The placer keeps every cell outside a group out
+# of its region, so the logic between their registers was pushed past the region edge. About 2,700 nets
+# crossed the edge of the west region, twice the tracks that M2, M4 and M6 have across the spine, and the
+# east region left shorts at its edge. The DMA ports, the host ports and the dispatch registers hold these
+# units at their ends instead.
 
 set centre_x [expr {($centre_left + $centre_right) / 2}]
 set centre_length [region_length $centre_cells]
@@ -233,7 +231,14 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 
 # CHECKS
+# Constraints are checked on the netlist as synthesized, because the scan inputs of the twins stay open
+# until the chains are stitched after global placement.
 check_constraints 1_floorplan
+
+# SCAN FLOPS
+source [file dirname [info script]]/swap_flops.tcl
+global_connect
+
 check_macros 1_floorplan
 check_supplies 1_floorplan
 

@@ -18,14 +18,16 @@ check_supplies 2_power
 
 # CORE GRID
 # Rails on M1 and M2 follow the rows of the spine and the centre channel, with M5 and M6 straps over
-# them. M7 runs north to south over the whole die and meets the M6 supply pins of every slice. M8 and M9
+# them. M7 runs north to south over the whole core and meets the M6 supply pins of every slice. M8 and M9
 # form the mesh that the bumps feed.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.50
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.7 -extend_to_boundary
+# The M7 straps stop at the core edge. Taken to the die edge, they covered 13 of the north ports on M7,
+# which the router could then not reach.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
 
 # The M8 and M9 straps repeat every 10 um with VDD and VSS 5 um apart. Each rail has bumps on a 50 um
 # pitch, VSS offset by 25 um in both directions, so every bump centre lies on a strap of its own net.

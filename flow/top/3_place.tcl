@@ -14,6 +14,11 @@ set_routing_layers -signal M1-M7 -clock M4-M7
 # unit around its registers.
 global_placement -timing_driven -routability_driven -density 0.6
 
+# SCAN CHAINS
+# The chains follow the first placement, and the lockup latch gets its supplies here.
+source [file dirname [info script]]/stitch_chains.tcl
+global_connect
+
 check_constraints 3_global_place
 check_macros 3_global_place
 check_supplies 3_global_place

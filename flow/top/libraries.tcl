@@ -13,13 +13,39 @@ foreach flavor {R L SL} {
 }
 read_lef $env(SLICE_LEF)
 
-# SLOW CORNER
-foreach vt {RVT LVT SLVT} {
-    foreach group {INVBUF SIMPLE AO OA} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# CORNERS
+# Placement times at SS alone. From the clock tree on, a stage sets corners to {SS FF} before it sources
+# this file, so that setup is repaired at SS and hold at FF in one session.
+if {![info exists corners]} {
+    set corners SS
 }
-read_liberty $env(SLICE_LIB)
+set slice_libraries [dict create SS $env(SLICE_LIB)]
+if {[info exists env(SLICE_FAST_LIB)]} {
+    dict set slice_libraries FF $env(SLICE_FAST_LIB)
+}
+if {[llength $corners] > 1} {
+    define_corners {*}[lmap name $corners {string tolower $name}]
+}
+# The FF folder holds a later SIMPLE RVT library under two names, so every library is named by its date.
+set library_dates {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120 SEQ 220123}
+foreach name $corners {
+    set corner_option {}
+    if {[llength $corners] > 1} {
+        set corner_option [list -corner [string tolower $name]]
+    }
+    foreach vt {RVT LVT SLVT} {
+        dict for {group date} $library_dates {
+            set library [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${name}_nldm_$date.lib*]
+            if {[llength $library] != 1} {
+                error "libraries: no single $group $vt library for corner $name"
+            }
+            read_liberty {*}$corner_option $library
+        }
+    }
+    if {![dict exists $slice_libraries $name]} {
+        error "libraries: no slice timing view for corner $name"
+    }
+    read_liberty {*}$corner_option [dict get $slice_libraries $name]
+}
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG*}
