@@ -275,7 +275,7 @@ proc output_iterm {inst} {
     return NULL
 }
 
-# Every scan element that a net reaches through buffers and inverters: {flop INST}, {block INST PIN} for
+# Every scan element that a net reaches through buffers, inverters and lockup latches: {flop INST}, {block INST PIN} for
 # a hardened block's scan input, or {port NAME} for a scan output port.
 proc scan_loads {net} {
     set found {}
@@ -303,7 +303,8 @@ proc scan_loads {net} {
                 if {[string match {scan_in\[*\]} $pin]} {
                     lappend found [list block $inst $pin]
                 }
-            } elseif {[is_repeater $master]} {
+            } elseif {[is_repeater $master] || ([string match DLL* [$master getName]] && $pin eq "D")} {
+                # A lockup latch passes the chain on from D to Q like a buffer.
                 set driven [[output_iterm $inst] getNet]
                 if {$driven ne "NULL"} {
                     lappend pending $driven
