@@ -99,6 +99,11 @@ scheme = "qualified"
 from = ["u_ahb.held_address", "u_ahb.held_write", "u_ahb.held_data", "u_registers.read_data"]
 reason = "held address, write flag, write data and read data, stable from before the request or acknowledge that selects them until it falls"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 13 passes from the clk_fab flops to the clk_core flops"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
