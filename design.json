@@ -79,6 +79,7 @@
   "spec": "doc/specification.rst",
   "model": "tb/model/vdtlb_model_pkg.sv",
   "macros": [
+    "vdtlb_slice",
     "fakeram_256x128",
     "fakeram7_64x256"
   ],
