@@ -29,6 +29,11 @@ output_ns = [-0.030, 0.600]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset synchronizer or clock mux for test_mode to bypass; the pin keeps the slice's test ports those of the plan, and its clock gates take scan_en"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -6,6 +6,9 @@ load_session_settings
 
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+# Repair may otherwise fold a port buffer into the logic behind it, and every switching port must
+# keep one.
+set_dont_touch [get_cells {input* output*}]
 
 # FIRST PLACEMENT
 global_placement -timing_driven -density 0.6 -random_seed 1
