@@ -1,0 +1,225 @@
+Valley-DTLB design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. Every finding came with a case
+that fails, worked step by step. A second review of the plan,
+also made from the requirements and the plan alone, gave findings DR-14 to
+DR-18. Each finding below has been
+fixed in the specification, or narrowed where the row says so.
+
+Tests are named as they are run. Slice bench cases run as ``tb/slice
++test=NAME`` and top bench cases as ``+test=NAME``. Model runs are the
+names in ``model/model.mk`` and are run by ``make model``. The layout runs
+are the top placement timing and the flat timing at FF.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-01
+     - high
+     - A walk for function 3 has passed victim set 8. A fill in 4 KB set 200
+       with mask 4'b0010 evicts the function's entry Z, which moves into
+       victim set 8. The walk finds set 200 without Z, the invalidation
+       completes, and a later lookup hits Z with the old PA. The same
+       happens if the walk clears Z between the fill's probe and its write
+       and the write trusts the valid bit read at the probe.
+     - At the write, an evicted entry moves to the victim bank only if its
+       valid bit is still set and it does not match the descriptor of a
+       walk in progress. The pipeline model also showed that the S0 order
+       (walk steps before fill probes) and the rule that no fill is in a
+       slice when its walk starts keep every fill write out of a walk, so
+       the two conditions are a second guard.
+     - ``tb/slice +test=evict_during_walk``, model runs
+       ``pipeline_move_no_walk_check``, ``pipeline_move_no_valid_check``
+       and ``pipeline_unguarded_move``
+   * - DR-02
+     - high
+     - A fill is accepted one cycle before an invalidation that covers it.
+       It is probed before the walk starts in its slice and written after
+       the walk has passed its set, or it waits in the fill unit until the
+       walk has finished. It survives the invalidation.
+     - The fill unit compares every fill with the active descriptor, the one
+       it already holds included, from the cycle the invalidation is
+       accepted until completion, and drops those that match. The
+       descriptor is sent to the slices only once every fill already sent
+       has been reported done.
+     - ``+test=race`` (every cycle offset of fill against
+       invalidation, under full lookup load), the bench case of ``messages_early_start`` (not written yet),
+       model runs ``messages_held_fill`` and ``messages_early_start``
+   * - DR-03
+     - high
+     - Every lookup goes to one slice, which then has 341 idle cycles in
+       1,024. The walk needs 256 of them and fills at 10% misses about 136
+       more. With fills served first the walk has no bound.
+     - Walk steps take the idle cycles before new fill probes. A fill that
+       has already been probed still writes first.
+     - ``+test=workload`` one-slice phase (``FIGURE walk_cycles`` at most
+       1,024), ``tb/slice +test=walk_pace_full_load``, model runs
+       ``pipeline_bounds`` and ``pipeline_probe_first``
+   * - DR-04
+     - high
+     - ``tx_rsp_ready`` is low and a response that carries page P waits in
+       the TX response FIFO. P is invalidated, the walks finish and the
+       completion is given. The DMA engine then takes the old PA of P.
+     - When the last slice has reported its walk done, each port's FIFO
+       write count is noted, and the completion waits until each read count
+       has passed it.
+     - ``+test=hold``, model run ``messages_no_count``
+   * - DR-05
+     - medium
+     - A function with mask 4'b1100 gets a 2 MB fill. The plan did not say
+       which 2 MB ways or 1 GB entries a 4-bit mask allows, so the fill could
+       be dropped every time.
+     - The way mask governs the four 4 KB ways alone. The 2 MB bank, the
+       victim bank and the 1 GB entries are shared by every function.
+     - ``tb/slice +test=sizes_and_masks`` (each page size under all 16
+       masks, then a lookup of each)
+   * - DR-06
+     - high
+     - The crossings from the dispatch register to ``u_slice3`` and
+       ``u_slice7``, and from the fill unit to ``u_slice0`` and
+       ``u_slice4``, are about 480 um. With 0.50 ns left to the top and
+       repeaters on M7 they have little or no margin.
+     - The slice budgets are 0.60 ns of input and 0.60 ns of output delay,
+       counted from the mean register clock of the slice, at which the
+       top's flops are clocked too. The two spare latency cycles allow a
+       mid-spine register where placed timing needs one. A claimed loss of
+       0.2 ns from clocking top flops at the slice mean was checked and does
+       not exist, because the budgets count from the same point.
+     - top placement timing on those paths
+   * - DR-07
+     - medium
+     - A cut through a 20 um spine between slice columns 0 and 1 crosses
+       about 670 nets, against 728 horizontal tracks on M4 and M6, since M7
+       is the only layer over the slices and runs north to south.
+     - Responses are merged into two port buses as they pass each slice
+       column, which leaves about 460 nets at the worst cut. The spine is
+       30 um tall.
+     - top placement timing (global route overflow and M4 and M6 use at the
+       worst cut)
+   * - DR-08
+     - medium
+     - Under spread full load a walk makes every slice raise ``slot_req``
+       for about 330 cycles. The forced idle cycles cost about 0.064
+       lookups per cycle on each port, which leaves about 1.75, and
+       back-to-back invalidations keep it there.
+     - A slice asks for idle cycles only while its walk is behind a pace of
+       one step in three cycles. Under spread load a slice is idle in about
+       77% of cycles, so the rule does not fire.
+     - ``+test=workload`` with back-to-back invalidations
+       (``FIGURE sustained_per_kcycle`` at least 1,750)
+   * - DR-09
+     - medium
+     - At FF, dispatch into the input flops of ``u_slice0`` about 20 um
+       away, and ``rs_`` out of the near slices. With a slice port flop 30
+       ps after the slice mean, hold needs about 70 ps against about 30 ps
+       of clock-to-output and wire, over about 760 bits.
+     - The skew limit is split as 50 ps inside a slice and 50 ps at the top.
+       The slice budgets have minimum values, and room for hold buffers is
+       kept at the spine ends. The estimate of about 1,500 hold cells is
+       replaced by the first placed run.
+     - flat timing at FF, with a skew report for each level
+   * - DR-10
+     - high
+     - The fabric raises its request for a mask write and ``rst_core_n``
+       asserts before the acknowledge. The fabric answers ERROR but keeps
+       its request, and the core performs the write after its reset. A
+       fabric-only reset clears the held address and data while the core
+       still sees the request.
+     - The fabric side drops its request when it answers ERROR. After its
+       own reset the core acts on a request only once it has seen it low.
+       The held address, data and read-data registers have no reset and
+       load only under the handshake.
+     - ``+test=reset_handshake`` (each reset at its minimum length in
+       every cycle of a handshake, then a read-back of every register)
+   * - DR-11
+     - high
+     - At power-up, or in the first reset after scan shift, every clock gate
+       enable is 0, so the synchronous reset never reaches the gated flops.
+       The way masks keep random values, and a mask of 0 drops all fills of
+       a function.
+     - Every clock gate's enable includes the reset.
+     - ``+test=reset_both`` (random start state, reset, read
+       of all 128 masks), ``+test=reset_both`` on the netlist
+   * - DR-12
+     - high
+     - ``rst_core_n`` is shorter than the slice reset pipeline, in
+       mid-traffic. The slices still run when the top leaves reset, and a
+       response from before the reset is pushed with no credit and a reset
+       tag.
+     - Each reset has a minimum length of 16 cycles of its own clock, which
+       covers every pipeline it clears. The top ignores every slice output
+       while a twice-registered copy of its own reset is asserted.
+     - ``+test=reset_core`` (reset at the minimum length with S1
+       full and ``rsp_ready`` low)
+   * - DR-13
+     - medium
+     - ``rst_fab_n`` asserts while the AHB-Lite master keeps running. Logic
+       in reset cannot give the two cycles of an ERROR response, so a write
+       ends OKAY and is dropped.
+     - ``rst_fab_n`` is the AHB-Lite bus reset and is asserted together with
+       the master's, as the integration notes say. A write in flight when it
+       asserts may or may not land.
+     - ``+test=reset_fab`` (core and DMA traffic unaffected)
+   * - DR-14
+     - high
+     - A fill waits at a slice that gets a lookup in every cycle and has no
+       walk to run. The slice never has an idle cycle for the probe, its
+       fill credit never returns, and the next invalidation waits for that
+       fill without limit.
+     - A slice raises ``st_slot_req`` while a fill has waited 16 cycles or
+       more since it arrived, and the dispatcher then leaves it one cycle in
+       three free of lookups.
+     - ``tb/slice +test=fill_wait_full_load``, model runs
+       ``pipeline_bounds`` and ``pipeline_fill_tight``
+   * - DR-15
+     - high
+     - A lookup reads an entry in the cycle before the walk clears it. The
+       last walk done reaches the invalidation unit before that response
+       has reached the response FIFO from the far end of the spine, so the
+       noted write count leaves it out and the completion is given while
+       the removed translation is still on its way to the DMA port.
+     - The invalidation unit waits 4 cycles after the last walk done before
+       it asks for the write counts, and the counts are compared at the
+       west end, next to the FIFOs.
+     - ``+test=race``, model runs ``messages_no_wait``,
+       ``messages_wait_one``, ``messages_wait_two`` and ``pipeline_no_wait``
+   * - DR-16
+     - high
+     - ``rst_core_n`` asserts asynchronously a few picoseconds before a
+       clock edge. Some flops of a response or of the completion pulse take
+       their reset value and others take their new value, so a valid
+       response or completion leaves with corrupt fields.
+     - The reset synchronizer of each domain has no asynchronous clear, so
+       the reset asserts and releases on the domain's own clock edge, and
+       every flop resets synchronously.
+     - ``+test=reset_core`` (reset asserted in every cycle of
+       a response and of a completion)
+   * - DR-17
+     - high
+     - A lookup hits a 2 MB or a 1 GB entry. The plan did not say what
+       ``pa`` carries below the page size, so a DMA engine could receive an
+       undefined page number.
+     - The response always carries the translated 4 KB page. The low bits
+       of ``pa`` are taken from the request's ``va``.
+     - ``tb/slice +test=response_fields``
+   * - DR-18
+     - high
+     - The first AHB-Lite transfer after ``rst_fab_n`` rises arrives while
+       the front end is still in reset behind its synchronizer. It is not
+       captured, and the master sees OKAY for a write that was lost.
+     - The address-phase capture takes its reset straight from
+       ``rst_fab_n``, so it is ready in the first cycle after release, and
+       it holds ``hreadyout`` low over a transfer until the rest of the
+       front end has left reset.
+     - ``+test=reset_handshake``
