@@ -104,6 +104,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where scan chain 13 passes from the clk_fab flops to the clk_core flops"
 
+[[allow]]
+what = "unread_input"
+names = ["fill_rsvd", "inv_rsvd"]
+reason = "reserved bits of the fill and invalidation ports, ignored by the interface specification"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
