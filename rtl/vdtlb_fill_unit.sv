@@ -69,6 +69,8 @@ module vdtlb_fill_unit
   fill_t             incoming;
   logic              incoming_clk;
   logic              incoming_valid;
+  logic              incoming_hit;
+  logic              incoming_match;    // met the active descriptor while held here
   logic              accept;
   held_t             held_next;
   held_t             held;
@@ -76,6 +78,7 @@ module vdtlb_fill_unit
   logic              held_valid;
   logic              held_checked;
   logic              held_sent;
+  logic              held_hit;
   logic              held_match;
   logic              held_load;
   logic              held_decide;
@@ -133,12 +136,25 @@ module vdtlb_fill_unit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       incoming_valid <= 1'b0;
+      incoming_match <= 1'b0;
       fill_ready <= 1'b0;
     end else begin
       incoming_valid <= (incoming_valid & ~held_load) | accept;
+      incoming_match <= ~accept & (incoming_match | (incoming_valid & incoming_hit));
       fill_ready <= ~((incoming_valid & ~held_load) | accept);
     end
   end
+
+  // DESCRIPTOR CHECK
+  // Both registers compare their fill with the active descriptor in every
+  // cycle, and a match is kept until the fill leaves. A fill that waits for a
+  // slice credit can outlast the completion, and it must still be dropped.
+  assign incoming_hit = desc_active & descriptor_match(desc_op, desc_va, desc_range, desc_pasid, desc_fn,
+                                                       incoming.size, incoming.va, incoming.pasid,
+                                                       incoming.fn);
+  assign held_hit = desc_active & descriptor_match(desc_op, desc_va, desc_range, desc_pasid, desc_fn,
+                                                   held.fill.size, held.fill.va, held.fill.pasid,
+                                                   held.fill.fn);
 
   // HOLDING REGISTER
   // The held fill drives the fl_ bus directly and stays until the edge after
@@ -167,8 +183,9 @@ module vdtlb_fill_unit
     end
   end
 
-  // A fill is judged one cycle after it is held, against the descriptor of
-  // that cycle. The descriptor changes only while sending is blocked.
+  // A fill is judged one cycle after it is held, once its match includes the
+  // descriptor of that cycle. The descriptor changes only while sending is
+  // blocked.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
@@ -176,9 +193,7 @@ module vdtlb_fill_unit
       held_sent <= 1'b0;
       held_match <= 1'b0;
     end else begin
-      held_match <= desc_active & descriptor_match(desc_op, desc_va, desc_range, desc_pasid, desc_fn,
-                                                   held.fill.size, held.fill.va, held.fill.pasid,
-                                                   held.fill.fn);
+      held_match <= held_load ? (incoming_match | incoming_hit) : (held_match | held_hit);
       if (held_load) begin
         held_valid <= 1'b1;
         held_checked <= 1'b0;

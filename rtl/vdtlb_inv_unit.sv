@@ -159,7 +159,9 @@ module vdtlb_inv_unit
     end
   end
 
-  assign desc_active = (state != IDLE);
+  // The descriptor stays active through the completion pulse, because a fill
+  // taken at the edge that raises the pulse still counts as taken before it.
+  assign desc_active = (state != IDLE) | inv_done_valid;
   assign fill_block = (state == HOLD) | iv_start;
 
 endmodule

@@ -128,7 +128,7 @@ module vdtlb_response_fifo
   // POINTERS
   assign write_pointer_step = (write_pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : write_pointer + 1'b1;
   assign read_pointer_step = (read_pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : read_pointer + 1'b1;
-  assign occupied_free = (occupied != '0) ? occupied - POINTER_BITS'(~write) : '0;
+  assign occupied_free = (occupied == '0) ? '0 : (write ? occupied : occupied - 1'b1);
   assign occupied_held = occupied + POINTER_BITS'(write);
 
   always_ff @(posedge clk) begin
