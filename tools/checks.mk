@@ -106,3 +106,150 @@ xcheck-fault:
 	@grep -q 'X-CHECK: .*_ready is ' $(XCHECK_FAULT_BUILD)/run.log || \
 		{ echo "FAIL xcheck-fault: the run failed, but not on an unknown ready"; exit 1; }
 	@echo "PASS xcheck-fault"
+
+# FLAT MEASUREMENTS
+# Flat timing, the flat clock tree and the SLVT share read the final netlists, SPEF and DEF of both
+# levels. Until the top is routed, FLAT_ESTIMATE=top takes its netlist and parasitics from the placed
+# DEF, and every figure is then printed as an estimate.
+MEASURE_BUILD := build/f7
+MEASURE_THREADS := 2
+FLAT_ESTIMATE ?=
+FLAT_INPUTS := FLAT_ESTIMATE="$(FLAT_ESTIMATE)" FLAT_THREADS=$(MEASURE_THREADS)
+SLVT_SLICE ?= build/slice/final.def
+SLVT_TOP ?= build/top/final.def
+MEASURE_FAULTS := $(MEASURE_BUILD)/faults
+
+.PHONY: flat-timing clock-tree slvt-share scan-flush measure-faults \
+	flat-timing-fault clock-tree-fault flat-timing-fault-no-spef slvt-share-fault scan-flush-fault
+
+flat-timing:
+	@mkdir -p $(MEASURE_BUILD)/flat_timing
+	$(FLAT_INPUTS) FLAT_OUT=$(MEASURE_BUILD)/flat_timing tclsh checks/flat_timing.tcl
+
+clock-tree:
+	@mkdir -p $(MEASURE_BUILD)/clock_tree
+	$(FLAT_INPUTS) CLOCK_OUT=$(MEASURE_BUILD)/clock_tree tclsh checks/clock_tree.tcl
+
+slvt-share:
+	python3 checks/slvt_share.py --slice $(SLVT_SLICE) --top $(SLVT_TOP)
+
+# SCAN FLUSH
+# The kit's flop models update through primitives in the active region, so a flop behind a deeper
+# branch of the clock tree samples its neighbour's new value. tests/scan/flop_models.v replaces them with
+# nonblocking models. The clock gate keeps the kit's model.
+# The slice netlist is written from its placed database. The top is read from its final netlist, with
+# the slice netlist beside it. Both are named by their full path, which no layout rule has as a target,
+# so a check never starts the layout flows.
+SCAN_LEVEL ?= slice
+SCAN_DB ?= $(abspath build/slice/3_place.odb)
+SCAN_BUILD := $(MEASURE_BUILD)/scan_$(SCAN_LEVEL)
+ifeq ($(SCAN_LEVEL),top)
+SCAN_NETLIST ?= $(abspath build/top/vdtlb_top.v)
+SCAN_SLICE_NETLIST ?= build/slice/vdtlb_slice.v
+SCAN_CHAINS := 16
+SCAN_DEFINES := -DSCAN_TOP
+SCAN_TRACE_OPTIONS := --slice-netlist $(SCAN_SLICE_NETLIST)
+SCAN_MODELS := $(sort $(wildcard tb/models/*.sv)) $(SCAN_SLICE_NETLIST)
+else
+SCAN_NETLIST ?= $(SCAN_BUILD)/vdtlb_slice.v
+SCAN_CHAINS := 2
+SCAN_MODELS := $(sort $(wildcard tb/models/*.sv))
+endif
+SCAN_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+VERILATOR_SCAN := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	--x-initial unique --x-assign unique -j $(MEASURE_THREADS) --top-module scan_flush_tb
+
+# $(1) build folder, $(2) netlist under test, $(3) netlist that gives the chain parameters
+define scan_flush
+@mkdir -p $(1)
+@python3 tests/scan/flavor_models.py $(SCAN_CELL_DIR)/asap7sc7p5t_*_RVT_TT_*.v $(SCAN_CELL_DIR)/empty.v \
+	--replace tests/scan/flop_models.v --out $(1)/asap7_cells.v > $(1)/models.log
+@python3 tests/scan/chain_parameters.py $(3) $(SCAN_TRACE_OPTIONS) --chains $(SCAN_CHAINS) --out $(1)/scan_chains.svh
+@$(VERILATOR_SCAN) $(SCAN_DEFINES) -Mdir $(1)/obj -I$(1) tests/scan/scan_flush_tb.sv $(1)/asap7_cells.v \
+	$(SCAN_MODELS) $(2) > $(1)/verilate.log 2>&1 || { tail -n 20 $(1)/verilate.log; echo "FAIL scan_flush: the bench did not build"; exit 1; }
+endef
+
+$(MEASURE_BUILD)/scan_slice/vdtlb_slice.v: $(SCAN_DB)
+	@mkdir -p $(@D)
+	NETLIST_DB=$(SCAN_DB) NETLIST_OUT=$@ laypnr -threads $(MEASURE_THREADS) -exit flow/common/write_netlist.tcl \
+		> $(@D)/write_netlist.log 2>&1
+
+scan-flush: $(SCAN_NETLIST)
+	$(call scan_flush,$(SCAN_BUILD),$(SCAN_NETLIST),$(SCAN_NETLIST))
+	@$(SCAN_BUILD)/obj/Vscan_flush_tb +verilator+rand+reset+2 > $(SCAN_BUILD)/run.log 2>&1; status=$$?; \
+	grep -E '^(SCAN|PASS|FAIL)' $(SCAN_BUILD)/run.log; \
+	grep -q '^PASS scan_flush' $(SCAN_BUILD)/run.log && exit $$status; exit 1
+
+# MEASUREMENT FAULTS
+# Each case runs a check on a broken copy of its input under build/ and needs it to fail there, on the
+# named line.
+measure-faults: slvt-share-fault flat-timing-fault-no-spef scan-flush-fault flat-timing-fault clock-tree-fault
+
+slvt-share-fault:
+	@mkdir -p $(MEASURE_FAULTS)
+	@python3 checks/slvt_share.py --slice $(SLVT_SLICE) --top $(SLVT_TOP) | grep '^PASS  SLVT share' || \
+		{ echo "FAIL $@: the clean design does not pass, so the case proves nothing"; exit 1; }
+	@python3 tests/cases/raise_slvt.py $(SLVT_SLICE) --out $(MEASURE_FAULTS)/slvt_slice$(suffix $(SLVT_SLICE))
+	@if python3 checks/slvt_share.py --slice $(MEASURE_FAULTS)/slvt_slice$(suffix $(SLVT_SLICE)) --top $(SLVT_TOP) \
+		> $(MEASURE_FAULTS)/$@.log; then echo "FAIL $@: the check passed the swapped cells"; exit 1; fi
+	@grep '^FAIL  SLVT share' $(MEASURE_FAULTS)/$@.log || { echo "FAIL $@: the share did not fail"; exit 1; }
+	@echo "PASS $@"
+
+flat-timing-fault-no-spef:
+	@mkdir -p $(MEASURE_FAULTS)
+	@if $(FLAT_INPUTS) FLAT_SLICE_SPEF=$(MEASURE_FAULTS)/absent.spef FLAT_OUT=$(MEASURE_FAULTS)/no_spef \
+		tclsh checks/flat_timing.tcl > $(MEASURE_FAULTS)/$@.log 2>&1; then \
+		echo "FAIL $@: flat timing passed without the slice SPEF"; exit 1; fi
+	@grep '^FAIL  inputs' $(MEASURE_FAULTS)/$@.log || { echo "FAIL $@: no input failure"; exit 1; }
+	@if $(FLAT_INPUTS) FLAT_SLICE_SPEF=$(MEASURE_FAULTS)/absent.spef CLOCK_OUT=$(MEASURE_FAULTS)/no_spef \
+		tclsh checks/clock_tree.tcl > $(MEASURE_FAULTS)/$@_clock.log 2>&1; then \
+		echo "FAIL $@: the clock tree check passed without the slice SPEF"; exit 1; fi
+	@grep '^FAIL  inputs' $(MEASURE_FAULTS)/$@_clock.log || { echo "FAIL $@: no input failure in the clock check"; exit 1; }
+	@echo "PASS $@"
+
+# The clean netlist gives the chain parameters, and the broken copy must not match them.
+scan-flush-fault: $(SCAN_NETLIST)
+	@mkdir -p $(MEASURE_FAULTS)/scan
+	@python3 tests/cases/break_scan_link.py $(SCAN_NETLIST) --out $(MEASURE_FAULTS)/scan/broken.v
+	$(call scan_flush,$(MEASURE_FAULTS)/scan,$(MEASURE_FAULTS)/scan/broken.v,$(SCAN_NETLIST))
+	@if $(MEASURE_FAULTS)/scan/obj/Vscan_flush_tb +verilator+rand+reset+2 > $(MEASURE_FAULTS)/scan/run.log 2>&1; then \
+		echo "FAIL $@: the bench passed a broken chain"; exit 1; fi
+	@grep -E '^(SCAN: chain [0-9]+, |FAIL)' $(MEASURE_FAULTS)/scan/run.log
+	@grep -q '^FAIL scan_flush' $(MEASURE_FAULTS)/scan/run.log || { echo "FAIL $@: the bench did not report the chain"; exit 1; }
+	@echo "PASS $@"
+
+# A slice input net with a thousand times its resistance must show on the slice boundary paths at SS.
+FAULT_FLAT := $(FLAT_INPUTS) FLAT_MODES=func FLAT_CORNERS=SS
+FAULT_SLICE_SPEF := $(MEASURE_FAULTS)/slice_spoilt.spef
+
+flat-timing-fault:
+	@mkdir -p $(MEASURE_FAULTS)
+	@$(FAULT_FLAT) FLAT_OUT=$(MEASURE_FAULTS)/flat_clean tclsh checks/flat_timing.tcl > $(MEASURE_FAULTS)/$@_clean.log 2>&1; \
+	grep '^PASS\|^FAIL' $(MEASURE_FAULTS)/$@_clean.log
+	@python3 tests/cases/scale_spef.py build/slice/vdtlb_slice.spef --net lka_valid --factor 1000 --out $(FAULT_SLICE_SPEF)
+	@if $(FAULT_FLAT) FLAT_SLICE_SPEF=$(FAULT_SLICE_SPEF) FLAT_OUT=$(MEASURE_FAULTS)/flat_spoilt tclsh checks/flat_timing.tcl \
+		> $(MEASURE_FAULTS)/$@.log 2>&1; then echo "FAIL $@: flat timing passed a spoilt slice input"; exit 1; fi
+	@grep '^FAIL  func SS setup' $(MEASURE_FAULTS)/$@.log || { echo "FAIL $@: setup did not fail"; exit 1; }
+	@python3 -c 'import re, sys; read = lambda path: float(re.search(r"^\S+  func SS setup: .*boundary path (-?[0-9.]+) ps", open(path).read(), re.M).group(1)); \
+		clean, spoilt = read(sys.argv[1]), read(sys.argv[2]); print(f"boundary setup {clean:.1f} ps clean, {spoilt:.1f} ps spoilt"); \
+		sys.exit(0 if spoilt < clean - 200 else 1)' $(MEASURE_FAULTS)/$@_clean.log $(MEASURE_FAULTS)/$@.log || \
+		{ echo "FAIL $@: the boundary figure did not move"; exit 1; }
+	@echo "PASS $@"
+
+# One leaf net of the slice tree with a hundred times its resistance must show in the flat skew.
+FAULT_CLOCK_SPEF := $(MEASURE_FAULTS)/slice_slow_leaf.spef
+FAULT_CLOCK_NET ?= clknet_leaf_10_clk_core
+
+clock-tree-fault:
+	@mkdir -p $(MEASURE_FAULTS)
+	@$(FLAT_INPUTS) CLOCK_OUT=$(MEASURE_FAULTS)/clock_clean tclsh checks/clock_tree.tcl > $(MEASURE_FAULTS)/$@_clean.log 2>&1; \
+	grep '^PASS\|^FAIL\|slice tree skew' $(MEASURE_FAULTS)/$@_clean.log
+	@python3 tests/cases/scale_spef.py build/slice/vdtlb_slice.spef --net $(FAULT_CLOCK_NET) --factor 100 --out $(FAULT_CLOCK_SPEF)
+	@if $(FLAT_INPUTS) FLAT_SLICE_SPEF=$(FAULT_CLOCK_SPEF) CLOCK_OUT=$(MEASURE_FAULTS)/clock_slow_leaf tclsh checks/clock_tree.tcl \
+		> $(MEASURE_FAULTS)/$@.log 2>&1; then echo "FAIL $@: the clock check passed a slow leaf"; exit 1; fi
+	@grep '^FAIL  clk_core skew' $(MEASURE_FAULTS)/$@.log || { echo "FAIL $@: clk_core skew did not fail"; exit 1; }
+	@python3 -c 'import re, sys; read = lambda path: float(re.search(r"^FIGURE  slice tree skew (-?[0-9.]+) ps", open(path).read(), re.M).group(1)); \
+		clean, slow = read(sys.argv[1]), read(sys.argv[2]); print(f"slice tree skew {clean:.1f} ps clean, {slow:.1f} ps with the slow leaf"); \
+		sys.exit(0 if slow > clean + 50 else 1)' $(MEASURE_FAULTS)/$@_clean.log $(MEASURE_FAULTS)/$@.log || \
+		{ echo "FAIL $@: the slice skew did not move"; exit 1; }
+	@echo "PASS $@"
