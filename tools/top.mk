@@ -6,8 +6,13 @@ TOP_SDC := constraints/vdtlb_top.sdc constraints/vdtlb_top_func.sdc constraints/
 TOP_NETLIST := $(TOP_BUILD)/synth.v
 TOP_LIBRARIES := flow/top/libraries.tcl flow/top/checks.tcl
 TOP_REPORTS := flow/top/reports.tcl
-TOP_FINAL := $(TOP_BUILD)/7_finish.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/vdtlb_top.v $(TOP_BUILD)/vdtlb_top.spef
+TOP_FINISH := $(TOP_BUILD)/7_finish.odb $(TOP_BUILD)/7_finish.spef
+TOP_FINAL := $(TOP_BUILD)/8_eco.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/vdtlb_top.v $(TOP_BUILD)/vdtlb_top.spef
 THREADS ?= 4
+
+# A sign-off run's parasitics folder, when given, times the ECO round on sign-off's own extraction.
+TOP_ECO_PARASITICS ?=
+TOP_ECO_HOLD_MARGIN ?= 0
 
 # The slice views are named by their full path, which no rule of the slice flow has as a target, so a
 # top build takes the newest views as they are and never starts the slice flow itself.
@@ -19,7 +24,7 @@ SLICE_GDS ?= $(abspath build/slice/final.gds)
 TOP_LAYPNR := TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) \
 	SLICE_FAST_LIB=$(SLICE_FAST_LIB) THREADS=$(THREADS) laypnr -threads $(THREADS) -exit
 
-.PHONY: top-synth top-floorplan top-power top-place top-timing top-cts top-route top-finish top-gds top-early \
+.PHONY: top-synth top-floorplan top-power top-place top-timing top-cts top-route top-finish top-eco top-gds top-early \
 	top-early-synth top-clean
 
 top-synth: $(TOP_NETLIST)
@@ -30,6 +35,7 @@ top-timing: $(TOP_BUILD)/reports/3_place_crossings.txt
 top-cts: $(TOP_BUILD)/5_cts.odb
 top-route: $(TOP_BUILD)/6_route.odb
 top-finish: $(TOP_BUILD)/7_finish.odb
+top-eco: $(TOP_BUILD)/8_eco.odb
 top-gds: $(TOP_BUILD)/final.gds
 
 # CONTENT STAMPS
@@ -73,6 +79,15 @@ $(TOP_STAMPS)/finish.sha: $(TOP_BUILD)/6_route.odb $(TOP_LIBRARIES) $(TOP_REPORT
 		$(SLICE_LIB) $(SLICE_FAST_LIB) content-stamp-always
 	$(content_stamp)
 
+# The ECO settings are stamped with the inputs, so a new margin or parasitics folder starts the round.
+$(TOP_STAMPS)/eco.sha: $(TOP_FINISH) $(TOP_LIBRARIES) $(TOP_REPORTS) flow/top/8_eco.tcl $(TOP_SDC) \
+		$(SLICE_LIB) $(SLICE_FAST_LIB) $(if $(TOP_ECO_PARASITICS),$(wildcard $(TOP_ECO_PARASITICS)/*.spef)) \
+		content-stamp-always
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out content-stamp-always,$^); \
+		echo "hold margin $(TOP_ECO_HOLD_MARGIN), parasitics $(TOP_ECO_PARASITICS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(TOP_STAMPS)/gds.sha: $(TOP_BUILD)/final.def $(SLICE_LEF) $(SLICE_GDS) flow/top/stream_gds.py content-stamp-always
 	$(content_stamp)
 
@@ -104,8 +119,15 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_STAMPS)/cts.sha
 $(TOP_BUILD)/6_route.odb: $(TOP_STAMPS)/route.sha
 	$(TOP_LAYPNR) flow/top/6_route.tcl > $(TOP_LOGS)/6_route.log 2>&1
 
-$(TOP_FINAL) &: $(TOP_STAMPS)/finish.sha
+$(TOP_FINISH) &: $(TOP_STAMPS)/finish.sha
 	$(TOP_LAYPNR) flow/top/7_finish.tcl > $(TOP_LOGS)/7_finish.log 2>&1
+
+# ECO
+# The round runs on every build, also with nothing to repair, so the final DEF, netlist and SPEF
+# always come from it.
+$(TOP_FINAL) &: $(TOP_STAMPS)/eco.sha
+	TOP_ECO_PARASITICS=$(TOP_ECO_PARASITICS) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+		$(TOP_LAYPNR) flow/top/8_eco.tcl > $(TOP_LOGS)/8_eco.log 2>&1
 
 # GDS
 # KLayout merges the routed top with the slice layout and the cell layouts of the kit.
