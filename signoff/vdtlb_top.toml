@@ -1,4 +1,4 @@
-include = "signoff/vdtlb_top.limits.toml"
+include = ["signoff/vdtlb_top.limits.toml", "signoff/vdtlb_top_bumps.toml"]
 design = "design.json"
 patience = 4
 

@@ -19,7 +19,7 @@ foreach scene [sta::scenes] {
     set name [$scene name]
     set spef $build_dir/$design.spef
     if {$parasitics_dir ne {}} {
-        set spef [lindex [glob -nocomplain -directory $parasitics_dir -types f ${name}*.spef] 0]
+        set spef [lindex [glob -nocomplain -directory $parasitics_dir -types f [string toupper $name].spef $name.spef] 0]
         if {$spef eq {}} {
             error "7_eco: no SPEF for corner $name in $parasitics_dir"
         }

@@ -19,6 +19,37 @@ global_placement -timing_driven -routability_driven -density 0.6
 source [file dirname [info script]]/stitch_chains.tcl
 global_connect
 
+# PORT BUFFERS
+# Every switching port needs a buffer of its own. They go in after the stitch, which starts each chain
+# on its scan_in net. Timing-driven placement has already buffered some port nets, which buffer_ports
+# passes by, so every buffer on a port net is kept from repair, which would otherwise fold it into the
+# logic behind it.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+global_connect
+set block [ord::get_db_block]
+set clock_ports {}
+foreach clock [all_clocks] {
+    lappend clock_ports {*}[lmap port [get_property $clock sources] {get_full_name $port}]
+}
+set port_buffers {}
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} continue
+    set cells [lmap iterm [$net getITerms] {$iterm getInst}]
+    if {![llength $cells]} continue
+    if {[llength [lsearch -all -inline -not -glob [lmap inst $cells {[$inst getMaster] getName}] BUF*]]} {
+        lappend bare_ports [$bterm getName]
+    } else {
+        lappend port_buffers {*}[lmap inst $cells {$inst getName}]
+    }
+}
+if {[llength $bare_ports]} {
+    error "3_place: [llength $bare_ports] ports meet logic without a buffer, such as [lrange $bare_ports 0 4]"
+}
+set_dont_touch [get_cells $port_buffers]
+puts "3_place: [llength $port_buffers] port buffers kept"
+
 check_constraints 3_global_place
 check_macros 3_global_place
 check_supplies 3_global_place
@@ -26,7 +57,6 @@ check_supplies 3_global_place
 # The regions hold the registers during global placement only. Repair buffers join the group of their
 # driver, and the legalizer keeps other cells out of a region, so both would drag cells far from where
 # global placement put them.
-set block [ord::get_db_block]
 foreach group [$block getGroups] {
     odb::dbGroup_destroy $group
 }

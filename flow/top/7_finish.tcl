@@ -10,15 +10,6 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 # FILL
-# Fillers follow the implant of their neighbours, so every Vt has its own. Decaps go first, largest
-# first.
-set filler_cells {}
-foreach flavor {R L SL} {
-    foreach size {10 6 4 2 1} {
-        lappend filler_cells DECAPx${size}_ASAP7_75t_$flavor
-    }
-    lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
-}
 filler_placement $filler_cells
 global_connect
 
@@ -32,19 +23,18 @@ set drc_file [open $report_dir/7_finish_drc.rpt]
 set drc_markers [llength [regexp -all -inline -line {^\s*violation type:} [read $drc_file]]]
 close $drc_file
 
-# The database, the DEF and the netlist are written before extraction, which drops the router's patches.
+# The database is written before extraction, which drops the router's patches. The ECO round starts
+# from it and writes the final DEF and netlist.
 write_stage 7_finish
-write_def $build_dir/final.def
-write_verilog -remove_cells $filler_cells $build_dir/vdtlb_top.v
 
 # EXTRACTION
 # One extraction serves both corners, because ASAP7 has one set of rules. It is read back for each
 # corner on its own, since a single read leaves the fast corner a few ps off. Extraction refuses a
 # layout with shorts, which are counted above, so they are let through here to keep the timing reports.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
-write_spef $build_dir/vdtlb_top.spef
+write_spef $build_dir/7_finish.spef
 foreach scene [sta::scenes] {
-    read_spef -corner [$scene name] $build_dir/vdtlb_top.spef
+    read_spef -corner [$scene name] $build_dir/7_finish.spef
 }
 
 # FINAL TIMING
@@ -58,8 +48,8 @@ puts $summary "drc_markers $drc_markers"
 close $summary
 
 # VERDICT
-# A layout with markers or wiring faults still gets its DEF, netlist and GDS for inspection, and the
-# summary and this line say that it is not clean.
+# A layout with markers or wiring faults still goes on to the ECO round and the GDS for inspection, and
+# the summary and this line say that it is not clean.
 if {$drc_markers || $wiring_faults} {
     puts "7_finish: NOT CLEAN, $drc_markers router markers and $wiring_faults wiring faults"
 }

@@ -49,3 +49,14 @@ foreach name $corners {
 }
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG*}
+
+# FILL
+# Fillers follow the implant of their neighbours, so every Vt has its own. Decaps go first, largest
+# first.
+set filler_cells {}
+foreach flavor {R L SL} {
+    foreach size {10 6 4 2 1} {
+        lappend filler_cells DECAPx${size}_ASAP7_75t_$flavor
+    }
+    lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}

@@ -1,0 +1,158 @@
+set corners {SS FF}
+source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/reports.tcl
+
+read_db $build_dir/7_finish.odb
+set ::clock_tree_built 1
+read_checked_sdc constraints/vdtlb_top.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# PARASITICS
+# TOP_ECO_PARASITICS may name the parasitics folder of a sign-off run (SS.spef, FF.spef), so that the
+# round fixes the paths that sign-off failed. Without it the round is timed on the finish stage's SPEF.
+set parasitics_dir {}
+if {[info exists env(TOP_ECO_PARASITICS)] && $env(TOP_ECO_PARASITICS) ne ""} {
+    set parasitics_dir $env(TOP_ECO_PARASITICS)
+}
+foreach scene [sta::scenes] {
+    set name [$scene name]
+    set spef $build_dir/7_finish.spef
+    if {$parasitics_dir ne {}} {
+        set spef [lindex [glob -nocomplain -directory $parasitics_dir -types f [string toupper $name].spef $name.spef] 0]
+        if {$spef eq {}} {
+            error "8_eco: no SPEF for corner $name in $parasitics_dir"
+        }
+    }
+    read_spef -corner $name $spef
+}
+report_stage_timing 8_eco_before
+
+# HOLD ENDPOINTS
+# Routed repair can leave an endpoint a few ps short of hold. Each endpoint under the margin gets a
+# chain of hold buffers in front of its own pin, so no other load of the net is delayed. A BUFx2 in
+# RVT adds 10 to 12 ps at FF in front of one flop, and the chain is sized at 10 ps a buffer.
+set hold_margin 0.0
+if {[info exists env(TOP_ECO_HOLD_MARGIN)] && $env(TOP_ECO_HOLD_MARGIN) ne ""} {
+    set hold_margin $env(TOP_ECO_HOLD_MARGIN)
+}
+set hold_cell BUFx2_ASAP7_75t_R
+set buffer_delay 10.0
+set longest_chain 4
+
+set hold_ends {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $hold_margin -sort_by_slack] {
+    set pin [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $hold_ends $pin]} {
+        dict set hold_ends $pin $slack
+    }
+}
+puts "8_eco: [dict size $hold_ends] endpoints under a hold margin of $hold_margin ps"
+
+# ROUND
+# Only the new cells move in legalization. The nets whose pins changed lose their wires and are routed
+# again, and the fill is placed anew around the new cells.
+set block [ord::get_db_block]
+set hold_buffers 0
+set touched_nets {}
+if {[dict size $hold_ends]} {
+    remove_fillers
+    set unchanged {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend unchanged $inst
+        }
+    }
+    global_route -start_incremental
+
+    dict for {pin slack} $hold_ends {
+        set count [expr {max(1, min($longest_chain, int(ceil(($hold_margin - $slack) / $buffer_delay))))}]
+        set load [get_pins $pin]
+        for {set step 0} {$step < $count} {incr step} {
+            incr hold_buffers
+            set buffer [insert_buffer -buffer_cell $hold_cell -load_pins $load \
+                -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers]
+            set load [get_pins -of_objects [get_cells [get_full_name $buffer]] -filter "direction == input"]
+        }
+        puts [format "8_eco: %d x %s in front of %s (hold slack %.1f ps)" $count $hold_cell $pin $slack]
+    }
+
+    foreach inst $unchanged {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $unchanged {
+        $inst setPlacementStatus PLACED
+    }
+
+    foreach inst [$block getInsts] {
+        if {![string match eco_hold_* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend touched_nets [$net getName]
+            }
+        }
+    }
+    set touched_nets [lsort -unique $touched_nets]
+    foreach name $touched_nets {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/8_eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+        -verbose 1
+
+    filler_placement $filler_cells
+    global_connect
+} else {
+    puts "8_eco: nothing to repair, the layout is passed on unchanged"
+}
+
+# FINAL CHECKS
+check_placement -verbose
+check_macros 8_eco
+check_supplies 8_eco
+set wiring_faults [check_wiring]
+drt::check_drc -output_file $report_dir/8_eco_drc.rpt
+set drc_file [open $report_dir/8_eco_drc.rpt]
+set drc_markers [llength [regexp -all -inline -line {^\s*violation type:} [read $drc_file]]]
+close $drc_file
+
+# The database, the DEF and the netlist are written before extraction, which drops the router's patches.
+write_stage 8_eco
+write_def $build_dir/final.def
+write_verilog -remove_cells $filler_cells $build_dir/vdtlb_top.v
+
+# EXTRACTION
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+write_spef $build_dir/vdtlb_top.spef
+foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $build_dir/vdtlb_top.spef
+}
+
+# FINAL TIMING
+report_stage_timing 8_eco
+report_stage_clock 8_eco
+report_slice_crossings 8_eco
+report_stage_cells 8_eco
+set summary [open [summary_file 8_eco] a]
+puts $summary "eco_hold_endpoints [dict size $hold_ends]"
+puts $summary "eco_hold_buffers $hold_buffers"
+puts $summary "eco_rerouted_nets [llength $touched_nets]"
+puts $summary "wiring_faults $wiring_faults"
+puts $summary "drc_markers $drc_markers"
+close $summary
+
+# VERDICT
+set hold_slack [sta::worst_slack -min]
+if {$drc_markers || $wiring_faults || $hold_slack < 0} {
+    puts [format "8_eco: NOT CLEAN, %d router markers, %d wiring faults, hold %.1f ps" \
+        $drc_markers $wiring_faults $hold_slack]
+}
