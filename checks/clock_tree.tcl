@@ -1,7 +1,7 @@
 set flat_procedures_only 1
 source [file join [file dirname [file normalize [info script]]] flat_timing.tcl]
 set script_file [file normalize [info script]]
-set out_dir [setting CLOCK_OUT build/f7/clock_tree]
+set out_dir [setting CLOCK_OUT build/measure/clock_tree]
 
 # The clock tree is measured as laid out, so the slice clock pins stay on the top clock net even while
 # the top has no tree.

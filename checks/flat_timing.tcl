@@ -11,7 +11,7 @@ proc setting {name default} {
 }
 
 set threads [setting FLAT_THREADS 2]
-set out_dir [setting FLAT_OUT build/f7/flat_timing]
+set out_dir [setting FLAT_OUT build/measure/flat_timing]
 set estimated_levels [setting FLAT_ESTIMATE {}]
 set separate_slice_clocks [expr {"top" in $estimated_levels && "slice" ni $estimated_levels}]
 
