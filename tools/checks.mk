@@ -111,7 +111,7 @@ xcheck-fault:
 # Flat timing, the flat clock tree and the SLVT share read the final netlists, SPEF and DEF of both
 # levels. Until the top is routed, FLAT_ESTIMATE=top takes its netlist and parasitics from the placed
 # DEF, and every figure is then printed as an estimate.
-MEASURE_BUILD := build/f7
+MEASURE_BUILD := build/measure
 MEASURE_THREADS := 2
 FLAT_ESTIMATE ?=
 FLAT_INPUTS := FLAT_ESTIMATE="$(FLAT_ESTIMATE)" FLAT_THREADS=$(MEASURE_THREADS)
