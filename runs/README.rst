@@ -1,0 +1,61 @@
+Runs
+====
+
+Every layout run that decided something, in order. Slack is in ps, setup at
+SS and hold at FF; a figure marked "flow" is the layout tool's own, the others
+are the sign-off tool's on the extracted layout. Paths through the SRAMs rest
+on their typical-only views, so their slacks are estimates.
+
+Slice
+-----
+
+===== ================== ============ ======== ====== ========= ========== ===== ============ ===============================
+run   stage reached      RTL          WNS      TNS    hold      overflow   DRC   cell area    record
+===== ================== ============ ======== ====== ========= ========== ===== ============ ===============================
+s1    placement          GB 8         +23.7    0      +20.4     n/a        n/a   12,028 um2   first placed slice (flow)
+s2    clock tree         GB 8         -64.1    -74.9  +8.0      n/a        n/a   55.5% util   slice_back_end.rst
+s3    global route       GB 8         -51.7    -77.5  +4.9      574 edges  n/a   55.2% util   slice_back_end.rst
+s4    routed             GB 8         -40.3    -40.3  +7.2      2 edges    14    55.2% util   slice_back_end.rst
+s5    detailed route     GB 8         stopped                   n/a        n/a                slice_back_end.rst
+s6    routed, sign-off   GB 8         -52.7    n/a    n/a       5 edges    0     3,627 um2    slice_pin_gate.rst
+s7    routed, sign-off   GB 16        +17.7    0      +7.3      3 edges    0     3,729 um2    slice_pin_gate.rst
+s8    routed, sign-off   GB 16, s.e.  +37.0    0      +7.6      n/a        0     3,708 um2    slice_pin_gate.rst
+s9    whole sign-off     frozen       +7.9     0      +7.9      n/a        0     3,726 um2    slice_signoff.rst
+===== ================== ============ ======== ====== ========= ========== ===== ============ ===============================
+
+"s.e." is the RTL with the fill and walk pin registers on a plain enable
+(commit 332a5ff). Overflow counts global-route edges over their adjusted
+capacity that still had free tracks; none was short of real tracks.
+
+Top
+---
+
+===== ================== ================ ======== ========== ======== =============== ====== ==================== =====================
+run   stage reached      slice views      WNS      TNS        hold     overflow        DRC    cell area            record
+===== ================== ================ ======== ========== ======== =============== ====== ==================== =====================
+t1    placement          black box        0        0          n/a      n/a             n/a    n/a                  first floorplan
+t2    placement          routed (s7)      -66.8    n/a        n/a      n/a             n/a    n/a                  top_crossings.rst
+t3    placement          routed (s7)      +24.4    0          n/a      n/a             n/a    n/a                  top_crossings.rst
+r0    clock tree         routed           -301.5   -258,259   -51.4    n/a             n/a    n/a                  top_back_end.rst
+r1    global route       routed           -316.1   -44,615    -21.8    18,552 short    n/a    2,487 um2            top_back_end.rst
+r2    global route       routed           stopped                      262,278 tracks                              top_back_end.rst
+r3    detailed route     routed           +30.8    0          +8.0     2,476 tracks    failed 2,402 um2            top_back_end.rst
+r4    routed             routed           +46.0    0          +3.6     1,014 edges     4,759  3,116 um2            top_back_end.rst
+r5    routed             routed           -3.5     -3.5       +4.9     910 edges       4,478  2,807 um2            top_back_end.rst
+r6    finished, GDS      routed (s8)      +25.4    0          -2.5     1,158 edges     4,464  2,793 um2            top_back_end.rst
+r7    routed             routed (s9)      +52.8    0          +8.9     529 edges       0      2,925 um2            top_back_end.rst
+r8    routed, ECO        routed (s9)      +26.6    0          +3.9     1,040 edges     0      3,052 um2            top_back_end.rst
+r9    sign-off, partial  routed (s9)      +16.7    0          +4.4     n/a             0      3,052 um2            top_back_end.rst
+===== ================== ================ ======== ========== ======== =============== ====== ==================== =====================
+
+The top's WNS at placement (t1 to t3) is the worst slice crossing against its
+600 ps budget with ideal clocks. From r0 on it is the design's own setup WNS
+at SS. "Short" counts edges short of real tracks; the other overflow figures
+are edges or tracks over the adjusted capacity that still had free tracks.
+r9 is the sign-off tool's run of the timing, layout and decks groups on
+the layout of r8.
+
+Synthesis
+---------
+
+The sizing of the 1 GB entries is in gb_entries.rst.
