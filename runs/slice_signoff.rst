@@ -2,7 +2,8 @@ Slice sign-off
 ==============
 
 Run s9 is the first whole sign-off run of the slice on the frozen RTL
-(commit 42b0458) and the flow of commit 78728db, with ``--record``:
+(commit 42b0458), on the layout that ``make slice-handoff`` gives at commit
+53fd4c8 (it found every stage up to date), with ``--record``:
 
 ::
 

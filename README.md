@@ -13,9 +13,10 @@ to its slice. It is built in ASAP7.
 **Status: not signed off.** Both levels are routed to GDS. The slice has a
 whole sign-off run with SIGNOFF PASS. The top passes its sign-off timing,
 layout, LVS and sampled DRC checks, and the project's own flat checks; its
-mutant bars are missed and it has had no whole sign-off run yet. Figures are
-from commit FIGURES_COMMIT, and the runs behind them are in
-[runs/](runs/README.rst).
+mutant bars are missed and it has had no whole sign-off run yet. The layout
+figures are from the build of commit 53fd4c8 (RTL of 42b0458); later commits
+change only documents, CI and the output folder of the measurements. The
+runs behind the figures are in [runs/](runs/README.rst).
 
 ## Targets
 
@@ -28,8 +29,8 @@ figures are estimates.
 |---|---|---|---|
 | core clock, setup, slice | 833 ps | +7.9 ps | slice sign-off, whole run (s9) |
 | core clock, setup, top | 833 ps | +16.7 ps | top sign-off, timing group (r9) |
-| core clock, setup, flat | 833 ps | FLAT_SETUP | own flat timing, both levels extracted |
-| hold at FF, slice / top / flat | 0 | +7.9 / +4.4 / FLAT_HOLD | the same three runs |
+| core clock, setup, flat | 833 ps | +26.4 ps | own flat timing, both levels extracted |
+| hold at FF, slice / top / flat | 0 | +7.9 / +4.4 / +5.3 ps | the same three runs |
 | DMA ports in / out | 300 / 330 ps | met | SDC budgets, top sign-off (r9) |
 | fill and invalidation in / out | 450 / 420 ps | met | SDC budgets, top sign-off (r9) |
 | AHB-Lite in / out | 1.0 ns | met | SDC budgets, top sign-off (r9) |
