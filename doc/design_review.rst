@@ -178,10 +178,14 @@ Findings
        fill credit never returns, and the next invalidation waits for that
        fill without limit.
      - A slice raises ``st_slot_req`` while a fill has waited 16 cycles or
-       more since it arrived, and the dispatcher then leaves it one cycle in
-       three free of lookups.
-     - ``tb/slice +test=fill_wait_full_load``, model runs
-       ``pipeline_bounds`` and ``pipeline_fill_tight``
+       more since it arrived and no walk steps remain, and the dispatcher
+       then leaves it one cycle in three free of lookups. The first form of
+       the rule also fired for fills waiting behind walk steps, and the top
+       workload measured 1,731 lookups per 1000 cycles against 1,750; a fill
+       behind a walk now waits on the walk's own pace.
+     - ``tb/slice +test=fill_wait_full_load``, ``+test=workload``
+       (``FIGURE sustained_per_kcycle``), model runs ``pipeline_bounds``
+       and ``pipeline_fill_tight``
    * - DR-15
      - high
      - A lookup reads an entry in the cycle before the walk clears it. The
