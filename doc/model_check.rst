@@ -143,6 +143,12 @@ fails one cycle below it, so the limits are exact for these sizes.
 What the models leave out
 -------------------------
 
+- The fill-wait rule as the RTL has it since the slice change that lets a
+  fill behind walk steps ask for no cycles of its own. The pipeline model
+  still raises ``st_slot_req`` for such a fill, and its runs were not
+  repeated with the narrower rule. The walk bound does not depend on the
+  fill's request, but the fill bound during a walk was checked only with the
+  wider rule.
 - Large pages. The pipeline model holds a 2 MB way and a 1 GB entry, and
   ``LARGE=true`` adds 2 MB and 1 GB fills, but that run reached the
   five-minute limit with about 17 million states and a growing queue. The
