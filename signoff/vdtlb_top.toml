@@ -91,7 +91,7 @@ reason = "test_mode bypasses the reset synchronizer in scan test"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.request", "u_registers.acknowledge", "core_rst_n"]
+from = ["u_ahb.request", "u_registers.acknowledge", "u_core_reset.second_stage"]
 reason = "four-phase request and acknowledge between the clocks, and the core reset state seen by the fabric side"
 
 [[crossing]]
@@ -109,8 +109,13 @@ what = "unread_input"
 names = ["fill_rsvd", "inv_rsvd"]
 reason = "reserved bits of the fill and invalidation ports, ignored by the interface specification"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave takes NONSEQ and SEQ alike as a transfer and IDLE and BUSY alike as none, so htrans[1] alone decides"
+
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's flops join the 16 chains after the first placement, ahead of the slice chains"
+reason = "the top's flops join the 16 chains after the first placement, ahead of the slice chains, so each slice's scan inputs are rewired from the top's ports to the end of its chain's top share, and are held at 0 here as they are unused with scan_en low"
