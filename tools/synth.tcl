@@ -84,6 +84,14 @@ if {[llength $clock_gates]} {
 }
 puts "synth.tcl: [llength $clock_gates] instantiated clock gates kept"
 
+# The reset bypass cells of the synchronizers stay as instantiated, so the raw reset reaches the
+# domain only through the test_mode term.
+set bypass_cells [get_cells -hierarchical -filter "ref_name =~ AO22x1_ASAP7*"]
+if {[llength $bypass_cells]} {
+    set_dont_touch $bypass_cells
+}
+puts "synth.tcl: [llength $bypass_cells] instantiated reset bypass cells kept"
+
 if {[info exists env(SYNTH_SDC)]} {
     set sdc_file $env(SYNTH_SDC)
 } else {
