@@ -67,11 +67,14 @@ The top is reduced to what the slice sees. A fill is sent when the fill
 credit is home, a walk starts only when no fill is in the slice and no walk
 runs, and no fill that the active descriptor covers is sent. The dispatcher
 sees ``st_slot_req`` three cycles late and frees every third S0 while it is
-seen. The response path runs from S1 through S2, the slice response register
-and ``RSP_SPARE`` spine registers into a FIFO with one credit per slot. The
-invalidation unit waits ``WAIT_CYCLES`` after the walk done, the west end
-notes the FIFO count and counts reads down to zero, and the completion pulse
-follows. ``rsp_ready`` is low in at most one cycle of each invalidation.
+seen. The slice raises ``st_slot_req`` for a walk that is behind its pace
+while steps remain, and for a fill past its wait threshold only once no
+walk steps remain to be issued. The response path runs from S1 through S2,
+the slice response register and ``RSP_SPARE`` spine registers into a FIFO
+with one credit per slot. The invalidation unit waits ``WAIT_CYCLES`` after
+the walk done, the west end notes the FIFO count and counts reads down to
+zero, and the completion pulse follows. ``rsp_ready`` is low in at most one
+cycle of each invalidation.
 
 Properties
 ----------
@@ -106,49 +109,57 @@ forever but gives no bound.
 Results
 -------
 
-Every run below ended as expected in one ``make model`` of 19 minutes. The
+Every run below ended as expected in one ``make model`` of 24 minutes. The
 runs that pass use two threads. A run that expects a property uses one, so
 that its trace is the shortest, and stops at its first counterexample, so
 its state count is what it explored up to that point.
 
 .. table::
 
-   ================================ ================================================ ======== ========= ========
-   run                              constants                                        expected states    time (s)
-   ================================ ================================================ ======== ========= ========
-   ``messages``                     as above                                         pass     390,849   134
-   ``messages_no_count``            ``COUNT_CHECK=false``                            order    381,926   80
-   ``messages_held_fill``           ``DROP_HELD=false``                              order    918,743   156
-   ``messages_early_start``         ``START_AFTER_FILLS=false``                      message  3,075     0
-   ``messages_no_wait``             ``WAIT_CYCLES=0``                                order    356,474   68
-   ``messages_wait_one``            ``WAIT_CYCLES=1``                                order    370,042   78
-   ``messages_wait_two``            ``WAIT_CYCLES=2``                                pass     378,287   132
-   ``messages_skewed_slice``        ``FAR_EXTRA=1``                                  data     39,528    2
-   ``pipeline``                     as above                                         pass     2,576,764 104
-   ``pipeline_bounds``              ``BOUNDS=true PAS=1``                            pass     1,622,390 66
-   ``pipeline_walk_tight``          ``BOUNDS=true PAS=1 WALK_LIMIT=9``               bound    65,906    3
-   ``pipeline_fill_tight``          ``BOUNDS=true PAS=1 FILL_LIMIT=13``              bound    393,171   28
-   ``pipeline_inv_tight``           ``BOUNDS=true PAS=1 INV_LIMIT=19``               bound    728,986   52
-   ``pipeline_unguarded_move``      ``MOVE_WALK_CHECK=false MOVE_VALID_CHECK=false`` pass     2,576,764 107
-   ``pipeline_probe_first``         ``BOUNDS=true PAS=1 PROBE_FIRST=true``           bound    124,006   6
-   ``pipeline_move_no_walk_check``  ``PROBE_FIRST=true MOVE_WALK_CHECK=false``       order    144,166   7
-   ``pipeline_move_no_valid_check`` ``PROBE_FIRST=true MOVE_VALID_CHECK=false``      order    225,984   12
-   ``pipeline_no_wait``             ``RSP_SPARE=2 WAIT_CYCLES=0``                    order    893,737   60
-   ================================ ================================================ ======== ========= ========
+   =================================== ===================================================================== ======== ========= ========
+   run                                 constants                                                             expected states    time (s)
+   =================================== ===================================================================== ======== ========= ========
+   ``messages``                        as above                                                              pass     390,849   140
+   ``messages_no_count``               ``COUNT_CHECK=false``                                                 order    381,926   83
+   ``messages_held_fill``              ``DROP_HELD=false``                                                   order    918,743   166
+   ``messages_early_start``            ``START_AFTER_FILLS=false``                                           message  3,075     1
+   ``messages_no_wait``                ``WAIT_CYCLES=0``                                                     order    356,474   73
+   ``messages_wait_one``               ``WAIT_CYCLES=1``                                                     order    370,042   78
+   ``messages_wait_two``               ``WAIT_CYCLES=2``                                                     pass     378,287   143
+   ``messages_skewed_slice``           ``FAR_EXTRA=1``                                                       data     39,528    3
+   ``pipeline``                        as above                                                              pass     2,433,128 113
+   ``pipeline_bounds``                 ``BOUNDS=true PAS=1``                                                 pass     1,700,176 73
+   ``pipeline_walk_tight``             ``BOUNDS=true PAS=1 WALK_LIMIT=9``                                    bound    65,930    4
+   ``pipeline_fill_tight``             ``BOUNDS=true PAS=1 FILL_LIMIT=13``                                   bound    404,425   28
+   ``pipeline_inv_tight``              ``BOUNDS=true PAS=1 INV_LIMIT=19``                                    bound    758,926   57
+   ``pipeline_three_steps``            ``BOUNDS=true PAS=1 SETS=3 WALK_LIMIT=13 FILL_LIMIT=17 INV_LIMIT=23`` pass     2,574,852 117
+   ``pipeline_three_steps_fill_tight`` ``BOUNDS=true PAS=1 SETS=3 WALK_LIMIT=13 FILL_LIMIT=16 INV_LIMIT=23`` bound    756,598   56
+   ``pipeline_unguarded_move``         ``MOVE_WALK_CHECK=false MOVE_VALID_CHECK=false``                      pass     2,433,128 109
+   ``pipeline_probe_first``            ``BOUNDS=true PAS=1 PROBE_FIRST=true``                                bound    124,734   7
+   ``pipeline_move_no_walk_check``     ``PROBE_FIRST=true MOVE_WALK_CHECK=false``                            order    144,182   8
+   ``pipeline_move_no_valid_check``    ``PROBE_FIRST=true MOVE_VALID_CHECK=false``                           order    223,588   13
+   ``pipeline_no_wait``                ``RSP_SPARE=2 WAIT_CYCLES=0``                                         order    869,195   66
+   =================================== ===================================================================== ======== ========= ========
 
 The bound runs are taken with one PA value, which changes no timing and
 keeps them well inside the time limit. Each bound passes at its limit and
 fails one cycle below it, so the limits are exact for these sizes.
 
+With two walk steps the fill's share of ``st_slot_req`` never counts. A walk
+of two steps is ahead of its pace for at most the two cycles after step 0,
+and a fill that enters after the walk start has then waited at most one
+cycle, so the walk's own request covers every cycle in which the fill's
+would be raised. These runs therefore give the same states whether or not
+the fill's request is held back during the walk. The ``pipeline_three_steps``
+runs take three steps, where a fill can pass its threshold while the walk is
+ahead of its pace and the narrower rule holds its request back. Each step
+adds 3 cycles to every limit. The tight run shows that the fill limit is
+exact there, and walk and invalidation limits of 12 and 22 also failed in
+runs made once by hand. The wider rule gives the same three limits.
+
 What the models leave out
 -------------------------
 
-- The fill-wait rule as the RTL has it since the slice change that lets a
-  fill behind walk steps ask for no cycles of its own. The pipeline model
-  still raises ``st_slot_req`` for such a fill, and its runs were not
-  repeated with the narrower rule. The walk bound does not depend on the
-  fill's request, but the fill bound during a walk was checked only with the
-  wider rule.
 - Large pages. The pipeline model holds a 2 MB way and a 1 GB entry, and
   ``LARGE=true`` adds 2 MB and 1 GB fills, but that run reached the
   five-minute limit with about 17 million states and a growing queue. The
@@ -388,10 +399,21 @@ their traces are the worst cases.
 - Fill. A walk starts in cycle 1 and a fill enters in cycle 2. It waits for
   the walk, whose step 1 is in cycle 11, and is probed in cycle 13. Lookups
   take cycles 15 and 16, so the fill is not yet written 13 cycles after it
-  arrived. Bench case ``tb/slice
+  arrived. ``st_slot_req`` is held by the walk up to the S0 of step 1 and
+  by the fill from the next cycle, so the dispatcher's count of three runs
+  on without a break. Bench case ``tb/slice
   +test=fill_wait_full_load``: under full load a fill with no walk must
   be written within 40 cycles, and a fill that arrives during a walk within
   40 cycles of ``st_walk_done``.
+- Fill with three steps (``pipeline_three_steps_fill_tight``). A walk
+  starts in cycle 1, step 0 takes the idle cycle 2 as a fill enters, and
+  step 1 takes the idle cycle 3. The walk is then ahead of its pace, and
+  ``st_slot_req`` stays low from cycle 3 to cycle 7, although the fill has
+  waited 4 cycles in cycle 7. Lookups take every cycle that the dispatcher
+  allows from cycle 4 to cycle 15, step 2 waits for cycle 14, and the fill is probed in
+  cycle 16. Lookups take cycles 18 and 19, so the fill is not yet written
+  16 cycles after it arrived. With the wider rule the same limit fails in
+  a trace where step 1 waits instead.
 - Invalidation. The walk starts in cycle 1, its steps go in cycles 2 and
   11, the unit waits 4 cycles, and ``rsp_ready`` is low in the cycle in
   which the count is noted. The completion is set in cycle 21, 20 cycles after the

@@ -78,6 +78,16 @@ pipeline_inv_tight_MODEL  := vdtlb_pipeline
 pipeline_inv_tight_EXPECT := invalidation not complete in time
 pipeline_inv_tight_SET    := BOUNDS=true PAS=1 INV_LIMIT=19
 
+MODEL_RUNS += pipeline_three_steps
+pipeline_three_steps_MODEL  := vdtlb_pipeline
+pipeline_three_steps_EXPECT := pass
+pipeline_three_steps_SET    := BOUNDS=true PAS=1 SETS=3 WALK_LIMIT=13 FILL_LIMIT=17 INV_LIMIT=23
+
+MODEL_RUNS += pipeline_three_steps_fill_tight
+pipeline_three_steps_fill_tight_MODEL  := vdtlb_pipeline
+pipeline_three_steps_fill_tight_EXPECT := fill not written in time
+pipeline_three_steps_fill_tight_SET    := BOUNDS=true PAS=1 SETS=3 WALK_LIMIT=13 FILL_LIMIT=16 INV_LIMIT=23
+
 MODEL_RUNS += pipeline_unguarded_move
 pipeline_unguarded_move_MODEL  := vdtlb_pipeline
 pipeline_unguarded_move_EXPECT := pass

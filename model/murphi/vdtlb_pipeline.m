@@ -552,6 +552,7 @@ var
   write       : boolean;
   still_valid : boolean;
   in_walk     : boolean;
+  step_wanted : boolean;
   taken       : boolean;
   note_now    : boolean;
   stage       : 0..RSP_SPARE;
@@ -563,6 +564,7 @@ var
   fmask       : Mask;
 begin
   -- S0 CHOICE
+  step_wanted := walk_active & walk_issued < SETS;
   write := false;
   take := OP_NONE;
   if look then
@@ -571,7 +573,7 @@ begin
     write := true;
   elsif PROBE_FIRST & fill.state = FILL_WAITING then
     take := OP_PROBE;
-  elsif walk_active & walk_issued < SETS then
+  elsif step_wanted then
     take := OP_STEP;
   elsif fill.state = FILL_WAITING then
     take := OP_PROBE;
@@ -583,8 +585,10 @@ begin
   endif;
   in_walk := walk_active;
 
-  next_slot := (walk_active & 3 * walk_issued <= walk_cycles)
-             | (fill.state != FILL_EMPTY & fill.age >= FILL_WAIT);
+  -- A fill asks for no cycles while walk steps remain to be issued, and the
+  -- walk asks for none once its last step has left S0.
+  next_slot := (step_wanted & 3 * walk_issued <= walk_cycles)
+             | (!step_wanted & fill.state != FILL_EMPTY & fill.age >= FILL_WAIT);
 
   note_now := note_req;
 
