@@ -54,8 +54,9 @@ Findings
        descriptor is sent to the slices only once every fill already sent
        has been reported done.
      - ``+test=race`` (every cycle offset of fill against
-       invalidation, under full lookup load), the bench case of ``messages_early_start`` (not written yet),
-       model runs ``messages_held_fill`` and ``messages_early_start``
+       invalidation, under full lookup load, and a fill beside a walk
+       start in every slice), model runs ``messages_held_fill`` and
+       ``messages_early_start``
    * - DR-03
      - high
      - Every lookup goes to one slice, which then has 341 idle cycles in

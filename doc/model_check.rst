@@ -283,10 +283,16 @@ DR-02).
 4. Cycle 4: the fill enters slice 0. Cycle 5: the walk start enters slice 0
    while the fill is still there.
 
-Bench case, not written yet: in one cycle take a fill for
-slice S and an invalidation that does not cover it. An assertion on the
-slice ports must see ``iv_start`` of slice S only after that fill's
-``st_fill_done`` has reached the top.
+Bench case ``+test=race``: in one cycle, or one cycle apart, take a fill
+for slice S and an invalidation that does not cover it, three cycles after
+a fill for another slice. After the completion both fills must hit, and
+``FILLS_DROPPED`` must not count them. The rounds give every slice four
+offsets, from four cycles before the invalidation to the same cycle. The
+order of ``iv_start`` and ``st_fill_done`` at the slice pins is not
+checked, because the sign-off does not let the top bench reach inside the
+design, and at the top ports a walk that starts early in a slice is seen
+only through a covered fill, which the fill-against-invalidation rounds of
+the same test send.
 
 **Completion ahead of an in-flight response** (``messages_no_wait``,
 ``messages_wait_one`` and ``pipeline_no_wait``, DR-15). The messages trace:
@@ -316,7 +322,10 @@ last response that hits P is the one whose S0 is the cycle before step 255.
 Drop ``rx_rsp_ready`` in the cycle that response reaches the FIFO and keep it
 low for 50 cycles. No response with P's PA may be taken after the
 completion pulse. The case can fail only on RTL with mid-spine registers on
-the response path, and it must be rerun whenever one is added.
+the response path, and it must be rerun whenever one is added. The test
+places P in each slice in turn, with both ports loading that slice, so that
+its walk is the last to end, and the completion must come within 1,024
+cycles of acceptance.
 
 **Slice with a longer latency** (``messages_skewed_slice``).
 
@@ -326,10 +335,11 @@ the response path, and it must be rerun whenever one is added.
    response is still one register behind, and in cycle 8 it would meet the
    response of slice 0.
 
-Bench case, not written yet: send RX lookups in back-to-back
-cycles that alternate between ``u_slice0`` and ``u_slice3``, then between
-``u_slice4`` and ``u_slice7``, with hits and misses mixed. Every response
-must carry its own tag, 7 cycles after acceptance.
+Bench case ``+test=pages``: send RX lookups in back-to-back cycles that
+alternate between ``u_slice0`` and ``u_slice3``, then between ``u_slice4``
+and ``u_slice7``, with hits and misses mixed. Every response must carry its
+own tag and its own translation, 7 cycles after acceptance, and the
+requests must be taken in consecutive cycles.
 
 **Eviction into a walked victim set** (``pipeline_move_no_walk_check``,
 DR-01, with probes ahead of walk steps).
