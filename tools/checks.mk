@@ -253,3 +253,15 @@ clock-tree-fault:
 		sys.exit(0 if slow > clean + 50 else 1)' $(MEASURE_FAULTS)/$@_clean.log $(MEASURE_FAULTS)/$@.log || \
 		{ echo "FAIL $@: the slice skew did not move"; exit 1; }
 	@echo "PASS $@"
+
+# LAYOUT PICTURES
+# The pictures in doc/images are drawn from the final DEF of each level.
+IMAGE_DRAW := QT_QPA_PLATFORM=offscreen openroad -no_init -exit checks/layout_image.tcl
+
+.PHONY: layout-images
+layout-images:
+	@mkdir -p $(MEASURE_BUILD)/images
+	IMAGE_DEF=build/slice/final.def IMAGE_RESOLUTION=0.18 IMAGE_OUT=doc/images/slice_final.png \
+		$(IMAGE_DRAW) > $(MEASURE_BUILD)/images/slice.log 2>&1
+	IMAGE_DEF=build/top/final.def IMAGE_EXTRA_LEF=build/slice/vdtlb_slice.lef IMAGE_RESOLUTION=0.48 \
+		IMAGE_OUT=doc/images/top_final.png $(IMAGE_DRAW) > $(MEASURE_BUILD)/images/top.log 2>&1
