@@ -55,6 +55,7 @@
     "files": [
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeram7_64x256.sv",
+      "tb/model/vdtlb_model_pkg.sv",
       "tb/top/vdtlb_top_tb.sv"
     ],
     "inc": [],
