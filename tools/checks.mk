@@ -5,10 +5,11 @@ FAULTS_BUILD := $(CHECKS_BUILD)/faults
 XCHECK_BUILD := $(CHECKS_BUILD)/xcheck
 XCHECK_FAULT_BUILD := $(CHECKS_BUILD)/xcheck_fault
 XCHECK_TB := tests/xcheck/vdtlb_top_xcheck_tb.sv
-XCHECK_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+XCHECK_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 XCHECK_RTL := rtl/vdtlb_pkg.sv $(filter-out rtl/vdtlb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 XCHECK_PATCH := tests/cases/xcheck_no_ready_reset.patch
-POPPY_SIM := poppy sim --threads 2 --build-threads 2 -nospecify --seed 1
+POPPY_SIM := poppy sim --threads 1 --build-threads 1 -nospecify --seed 1
 
 .PHONY: floorplan-check floorplan-check-fault xcheck xcheck-fault
 
@@ -78,9 +79,10 @@ fault-top-no-def:
 	$(call floorplan_refusal,top,PLACED_DEF=$(FAULTS_BUILD)/absent.def,inputs)
 
 # FOUR-STATE RESET CHECK
-# The kit's clock gate model is read from the platform at run time. Its timing checks stay off.
+# The kit's clock gate and reset bypass models are read from the platform at run time. Their timing
+# checks stay off.
 define xcheck_files
-printf '%s\n' $(1) $(sort $(wildcard tb/models/*.sv)) -v $(XCHECK_CELLS) $(XCHECK_TB)
+printf '%s\n' $(1) $(sort $(wildcard tb/models/*.sv)) $(foreach cell,$(XCHECK_CELLS),-v $(cell)) $(XCHECK_TB)
 endef
 
 xcheck:
@@ -265,3 +267,50 @@ layout-images:
 		$(IMAGE_DRAW) > $(MEASURE_BUILD)/images/slice.log 2>&1
 	IMAGE_DEF=build/top/final.def IMAGE_EXTRA_LEF=build/slice/vdtlb_slice.lef IMAGE_RESOLUTION=0.48 \
 		IMAGE_OUT=doc/images/top_final.png $(IMAGE_DRAW) > $(MEASURE_BUILD)/images/top.log 2>&1
+
+# WALK ORDER AT THE SLICE PINS
+# The top bench runs unchanged, with a checker bound into every slice. poppy adds one thread of its
+# own to those that --threads names, so the run asks for one to stay within two.
+ORDER_BUILD := $(MEASURE_BUILD)/order
+ORDER_FAULT_BUILD := $(MEASURE_BUILD)/order_fault
+ORDER_CELLS := $(XCHECK_CELLS)
+ORDER_CHECKER := tests/order/vdtlb_order_pkg.sv tests/order/vdtlb_order_check.sv
+ORDER_PATCH := tests/cases/order_no_fill_wait.patch
+ORDER_SIM := $(POPPY_SIM)
+ORDER_RUN := --top vdtlb_top_tb +test=race +seed=2
+
+.PHONY: order-check order-check-fault
+
+# $(1) folder that stands in for rtl/
+define order_files
+python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	names = design["files"] + design["bench"]["files"]; \
+	print(*[sys.argv[1] + name[3:] if name.startswith("rtl/") else name for name in names], sep="\n")' $(1) && \
+	printf '%s\n' $(foreach cell,$(ORDER_CELLS),-v $(cell)) $(ORDER_CHECKER)
+endef
+
+order-check:
+	@mkdir -p $(ORDER_BUILD)
+	@{ $(call order_files,rtl); } > $(ORDER_BUILD)/files.f
+	@status=0; \
+	$(ORDER_SIM) -f $(ORDER_BUILD)/files.f $(ORDER_RUN) > $(ORDER_BUILD)/run.log 2>&1 || status=1; \
+	grep -E 'ORDER: |BENCH|PASS|FAIL' $(ORDER_BUILD)/run.log || tail -n 20 $(ORDER_BUILD)/run.log; \
+	grep -q '^PASS vdtlb_order' $(ORDER_BUILD)/run.log || status=1; \
+	exit $$status
+
+# The patch lets the invalidation unit send the walk start without waiting for the fills already
+# sent, and the checker's own assertion must catch it.
+order-check-fault:
+	@rm -rf $(ORDER_FAULT_BUILD)
+	@mkdir -p $(ORDER_FAULT_BUILD)
+	@cp -r rtl $(ORDER_FAULT_BUILD)/rtl
+	@patch -s -p1 -d $(ORDER_FAULT_BUILD) < $(ORDER_PATCH) || \
+		{ echo "FAIL order-check-fault: $(ORDER_PATCH) no longer applies to rtl/"; exit 1; }
+	@{ $(call order_files,$(ORDER_FAULT_BUILD)/rtl); } > $(ORDER_FAULT_BUILD)/files.f
+	@if $(ORDER_SIM) -f $(ORDER_FAULT_BUILD)/files.f $(ORDER_RUN) > $(ORDER_FAULT_BUILD)/run.log 2>&1; then \
+		echo "FAIL order-check-fault: the run passed the patched RTL"; exit 1; fi
+	@grep 'ORDER: .* sees iv_start ' $(ORDER_FAULT_BUILD)/run.log | head -n 5
+	@grep -E 'BENCH|ORDER: [0-9]+ slices|FAIL vdtlb_order' $(ORDER_FAULT_BUILD)/run.log || true
+	@grep -q 'ORDER: .* sees iv_start at edge ' $(ORDER_FAULT_BUILD)/run.log || \
+		{ echo "FAIL order-check-fault: the run failed, but not on the walk order"; exit 1; }
+	@echo "PASS order-check-fault"
