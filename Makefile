@@ -29,7 +29,7 @@ signoff-slice:
 signoff-top:
 	signoff run signoff/vdtlb_top.toml -j $(THREADS)
 
-own-checks: floorplan-check floorplan-check-fault xcheck xcheck-fault slice-eqcheck \
+own-checks: floorplan-check floorplan-check-fault xcheck xcheck-fault order-check order-check-fault slice-eqcheck \
 	flat-timing clock-tree slvt-share measure-faults
 	$(MAKE) scan-flush SCAN_LEVEL=slice
 	$(MAKE) scan-flush SCAN_LEVEL=top
