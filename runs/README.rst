@@ -21,6 +21,7 @@ s6    routed, sign-off   GB 8         -52.7    n/a    n/a       5 edges    0    
 s7    routed, sign-off   GB 16        +17.7    0      +7.3      3 edges    0     3,729 um2    slice_pin_gate.rst
 s8    routed, sign-off   GB 16, s.e.  +37.0    0      +7.6      n/a        0     3,708 um2    slice_pin_gate.rst
 s9    whole sign-off     frozen       +7.9     0      +7.9      n/a        0     3,726 um2    slice_signoff.rst
+s10   whole sign-off     frozen       +7.9     0      +7.9      n/a        0     3,726 um2    top_signoff.rst
 ===== ================== ============ ======== ====== ========= ========== ===== ============ ===============================
 
 "s.e." is the RTL with the fill and walk pin registers on a plain enable
@@ -46,6 +47,10 @@ r6    finished, GDS      routed (s8)      +25.4    0          -2.5     1,158 edg
 r7    routed             routed (s9)      +52.8    0          +8.9     529 edges       0      2,925 um2            top_back_end.rst
 r8    routed, ECO        routed (s9)      +26.6    0          +3.9     1,040 edges     0      3,052 um2            top_back_end.rst
 r9    sign-off, partial  routed (s9)      +16.7    0          +4.4     n/a             0      3,052 um2            top_back_end.rst
+r10   whole, stopped     routed (s9)      n/a                         n/a             n/a    3,052 um2            top_signoff.rst
+r11   logic, timing      routed (s9)      +15.4    0          +1.3     346 edges       0      2,940 um2            top_signoff.rst
+r12   whole sign-off     routed (s9)      +15.4    0          +1.3     346 edges       0      2,940 um2            top_signoff.rst
+r13   whole sign-off     routed (s9)      +15.4    0          +1.3     346 edges       0      2,940 um2            top_signoff.rst
 ===== ================== ================ ======== ========== ======== =============== ====== ==================== =====================
 
 The top's WNS at placement (t1 to t3) is the worst slice crossing against its
@@ -53,7 +58,10 @@ The top's WNS at placement (t1 to t3) is the worst slice crossing against its
 at SS. "Short" counts edges short of real tracks; the other overflow figures
 are edges or tracks over the adjusted capacity that still had free tracks.
 r9 is the sign-off tool's run of the timing, layout and decks groups on
-the layout of r8.
+the layout of r8. r10 was the first whole run on that layout, stopped after
+its logic checks failed. r11 to r13 are on the top rebuilt with the new
+reset bypass (commit c55bfa6); r13 is the first SIGNOFF PASS of the top. s10 is the slice's whole run that the top's
+levels check and power read, on the unchanged layout of s9.
 
 Synthesis
 ---------

@@ -1,9 +1,9 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 42b0458, the last commit that changes ``rtl/``.
-Later RTL changes need a reason from a report, a review or a failing test,
-and each is recorded here.
+The RTL was frozen at commit 42b0458. Later RTL changes need a reason from a
+report, a review or a failing test, and each is recorded at the end of this
+note. The last commit that changes ``rtl/`` is c55bfa6.
 
 The runs that called for the last changes were:
 
@@ -28,6 +28,15 @@ top die             683.856 x 317.52 um, 217,137 um2 two rows of four slices
                                                      2.15:1
 =================== ================================ ==========================
 
-The two bench cases that the models asked for and that are not written yet
-(doc/model_check.rst) may still find a fault, which would then be such a
-reason.
+Changes after the freeze
+------------------------
+
+- Commit c55bfa6 replaces the reset synchronizer's test bypass with an
+  instantiated AO22. The first whole sign-off run of the top found the raw
+  ``rst_core_n`` reaching every core flop through a consensus term that
+  synthesis had added to the select (top_signoff.rst, run r10). The slice
+  RTL is unchanged, and so are both outlines. The top has 9,282 synthesized
+  cells after the change, against 9,371 before.
+
+The two bench cases that the models asked for are now written
+(``+test=race`` and ``+test=pages`` of the top bench) and found no fault.

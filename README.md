@@ -10,13 +10,12 @@ to its slice. It is built in ASAP7.
 
 ![Routed top level: eight slices in two rows around the spine](doc/images/top_final.png)
 
-**Status: not signed off.** Both levels are routed to GDS. The slice has a
-whole sign-off run with SIGNOFF PASS. The top passes its sign-off timing,
-layout, LVS and sampled DRC checks, and the project's own flat checks; its
-mutant bars are missed and it has had no whole sign-off run yet. The layout
-figures are from the build of commit 53fd4c8 (RTL of 42b0458); later commits
-change only documents, CI and the output folder of the measurements. The
-runs behind the figures are in [runs/](runs/README.rst).
+**Status: both levels pass sign-off in whole runs; `make signoff` from a
+clean checkout has not been run yet.** Both levels are routed to GDS, and
+each has a whole sign-off run on the build of commit 60a20c8: the slice with SIGNOFF PASS
+(s10) and the top with SIGNOFF PASS (r13). The project's own flat timing, clock
+tree, SLVT, scan and floorplan checks pass on the same build. The runs behind
+the figures are in [runs/](runs/README.rst).
 
 ## Targets
 
@@ -27,24 +26,24 @@ figures are estimates.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, setup, slice | 833 ps | +7.9 ps | slice sign-off, whole run (s9) |
-| core clock, setup, top | 833 ps | +16.7 ps | top sign-off, timing group (r9) |
-| core clock, setup, flat | 833 ps | +26.4 ps | own flat timing, both levels extracted |
-| hold at FF, slice / top / flat | 0 | +7.9 / +4.4 / +5.3 ps | the same three runs |
-| DMA ports in / out | 300 / 330 ps | met | SDC budgets, top sign-off (r9) |
-| fill and invalidation in / out | 450 / 420 ps | met | SDC budgets, top sign-off (r9) |
-| AHB-Lite in / out | 1.0 ns | met | SDC budgets, top sign-off (r9) |
-| clock insertion, flat | 590 ps | 379.3 ps | own clock-tree check |
-| clock skew, flat | 100 ps | 37.8 ps | own clock-tree check |
-| SLVT share, both levels | 32% | 17.44% | own SLVT count |
-| static IR drop, slice | 1% (of 3%) | 0.36% | slice sign-off (s9) |
-| static IR drop, top | 2% (of 3%) | 0.36% at the 50 um bumps, without the slices' current | IR check alone (r9) |
+| core clock, setup, slice | 833 ps | +7.9 ps | slice sign-off, whole run (s10) |
+| core clock, setup, top | 833 ps | +15.4 ps | top sign-off, whole run (r13) |
+| core clock, setup, flat | 833 ps | +7.3 ps | own flat timing, both levels extracted |
+| hold at FF, slice / top / flat | 0 | +7.9 / +1.3 / +1.1 ps | the same three runs |
+| DMA ports in / out | 300 / 330 ps | met | SDC budgets, top sign-off (r13) |
+| fill and invalidation in / out | 450 / 420 ps | met | SDC budgets, top sign-off (r13) |
+| AHB-Lite in / out | 1.0 ns | met | SDC budgets, top sign-off (r13) |
+| clock insertion, flat | 590 ps | 394.1 ps | own clock-tree check |
+| clock skew, flat | 100 ps | 40.5 ps | own clock-tree check |
+| SLVT share, both levels | 32% | 17.73% | own SLVT count |
+| static IR drop, slice | 1% (of 3%) | 0.36% | slice sign-off (s10) |
+| static IR drop, top | 2% (of 3%) | 1.97% (VSS) at the 50 um bumps, each slice at 49.1 mW | top sign-off (r13) |
 | lookup latency | 9 cycles | 7 | top bench, `+test=workload` |
 | peak throughput | 2,000 per kcycle | 2,000 | top bench, `+test=workload` |
 | sustained throughput | 1,750 per kcycle | 1,861 | top bench, `+test=workload` |
 | invalidation at full load | 1,024 cycles | 806 | top bench, `+test=workload` |
-| slice size | about 22,000 cells, 6 SRAMs | 21,924 synthesized, 25,700 placed | slice sign-off (s9) |
-| top size | about 15,000 cells | 9,371 synthesized, 21,700 placed | top synthesis and layout (r8) |
+| slice size | about 22,000 cells, 6 SRAMs | 21,924 synthesized, 25,700 placed | slice sign-off (s10) |
+| top size | about 15,000 cells | 9,282 synthesized, 21,108 placed | top sign-off (r13) |
 | SRAMs | 48 | 48 | |
 | outline | about 2.2:1 | 683.9 x 317.5 um (2.15:1) | top floorplan |
 | slice utilization | 54% at the start | 54.0% at the floorplan | slice floorplan |
@@ -60,30 +59,33 @@ Closed:
   equivalence with the synthesized netlist and with the RTL, crossings,
   timing at every corner and mode, placement, routing, grid, power, IR drop,
   DRC and LVS).
-- The top: bench (12 runs with the workload figures), coverage, and in
-  sign-off timing, electrical, clocks, placement, routing, grid, IR drop, LVS
-  and DRC on the windows it sampled.
+- The top: a whole sign-off run with SIGNOFF PASS (bench, coverage of 99.5%
+  of lines and 98.8% of branches, 30 of 30 and 20 of 20 mutants, gate-level
+  simulation, equivalence, crossings, timing, placement, routing, grid,
+  power and IR drop with the slices' own power, DRC on the sampled windows,
+  LVS, the levels check against the slice's run, and the workload goals).
 - The project's own checks: flat timing, flat clock insertion and skew, SLVT
   share, scan flush through all 18 chains, the floorplan and scan targets,
-  and a four-state simulation in which no control output is unknown after
-  reset. Each is seen to fail on a broken input. The placed slice is proved
+  a four-state simulation in which no control output is unknown after
+  reset, and the order of walk starts and fills at every slice's pins. Each is seen to fail on a broken input. The placed slice is proved
   equal to its RTL.
-- Murphi models of the message order and of the slice pipeline, with 14
-  variants that each lose one rule and give the expected counterexample.
-- RTL freeze at commit 42b0458 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+- Murphi models of the message order and of the slice pipeline, with the
+  slice's slot-request rule, and 14 variants that each lose one rule or
+  tighten one bound and give the expected counterexample.
+- RTL freeze at commit 42b0458, with one change since for a sign-off report
+  (the reset bypass, commit c55bfa6; [runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 Open:
-- The top's mutant bars: 17 of 30 and 13 of 20 caught, listed in
-  `signoff/pending`. Most survivors are inside the slices, which the top
-  bench reaches only through the ports.
-- No whole sign-off run of the top yet: gate-level simulation, equivalence,
-  crossings, structure and the levels check at the top have not been run,
-  and DRC checked 442 of the top's 2,208 windows.
-- The top's IR drop leaves out the slices' current, since the slice's timing
-  view carries no power.
-- Two bench cases that the models asked for are not written yet (a walk
-  start behind a fill at the top, and alternating near and far slices).
-- The top has 9,371 cells of its own against the planned 15,000; nothing was
+- The margins are thin: top hold at FF is +1.3 ps (+1.1 ps flat), on the fill
+  port inputs, and the top's IR drop is 1.97% against its 2% share.
+- DRC at the top is the sign-off tool's sample of 442 of the die's 2,208
+  windows; the rest of the die was not checked.
+- The top bench passes an invalidation unit that sends `iv_start` before the
+  fills already sent are written (`tests/cases/order_no_fill_wait.patch`).
+  Only the project's own order check, bound at the slice pins, catches it.
+- The slice's one surviving control mutant (#106) changes nothing that a test
+  can see, but the tool's proof of that gave up.
+- The top has 9,282 cells of its own against the planned 15,000; nothing was
   added to reach the estimate.
 
 ## Building
