@@ -54,9 +54,10 @@ Findings
        descriptor is sent to the slices only once every fill already sent
        has been reported done.
      - ``+test=race`` (every cycle offset of fill against
-       invalidation, under full lookup load, and a fill beside a walk
-       start in every slice), model runs ``messages_held_fill`` and
-       ``messages_early_start``
+       invalidation, under full lookup load, a fill beside a walk
+       start in every slice, and a covered fill sent to each slice just
+       before the invalidation while lookups hold it back), model runs
+       ``messages_held_fill`` and ``messages_early_start``
    * - DR-03
      - high
      - Every lookup goes to one slice, which then has 341 idle cycles in

@@ -298,12 +298,23 @@ Bench case ``+test=race``: in one cycle, or one cycle apart, take a fill
 for slice S and an invalidation that does not cover it, three cycles after
 a fill for another slice. After the completion both fills must hit, and
 ``FILLS_DROPPED`` must not count them. The rounds give every slice four
-offsets, from four cycles before the invalidation to the same cycle. The
-order of ``iv_start`` and ``st_fill_done`` at the slice pins is not
-checked, because the sign-off does not let the top bench reach inside the
-design, and at the top ports a walk that starts early in a slice is seen
-only through a covered fill, which the fill-against-invalidation rounds of
-the same test send.
+offsets, from four cycles before the invalidation to the same cycle.
+
+At the top ports a walk that starts early is seen only through a fill that
+the invalidation covers, so ``+test=race`` also takes a fill of P in set 0
+of slice S from 3 to 9 cycles before an invalidation that covers P. The
+fill unit has then sent it when the invalidation is accepted. Lookups of
+other pages take every S0 cycle of slice S until after the walk could have
+started, so the fill waits unprobed. If the walk starts without waiting for
+the fill, its steps take S0 ahead of the probe, the whole walk passes
+before the write, and P survives. After the completion a lookup of P must
+miss. Each round loads two slices, one from each DMA port, and every slice
+takes three offsets. Without the lookups the fill is probed as it arrives,
+and the early start shows only when the fill is sent in the cycle the
+invalidation is accepted, since step 0 can then read set 0 between the
+probe and the write. The order of ``iv_start`` and ``st_fill_done`` at the
+slice pins is not checked by the top bench, because the sign-off does not
+let it reach inside the design.
 
 **Completion ahead of an in-flight response** (``messages_no_wait``,
 ``messages_wait_one`` and ``pipeline_no_wait``, DR-15). The messages trace:
