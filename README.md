@@ -80,9 +80,6 @@ Open:
   port inputs, and the top's IR drop is 1.97% against its 2% share.
 - DRC at the top is the sign-off tool's sample of 442 of the die's 2,208
   windows; the rest of the die was not checked.
-- The top bench passes an invalidation unit that sends `iv_start` before the
-  fills already sent are written (`tests/cases/order_no_fill_wait.patch`).
-  Only the project's own order check, bound at the slice pins, catches it.
 - The slice's one surviving control mutant (#106) changes nothing that a test
   can see, but the tool's proof of that gave up.
 - The top has 9,282 cells of its own against the planned 15,000; nothing was
