@@ -98,7 +98,9 @@ out. Only word accesses (``hsize`` 2) to word-aligned addresses are served; any
 other size ends with an ERROR response and changes nothing. A read of an
 unmapped address returns 0 and a write to one, or to a read-only register, is
 ignored, both with OKAY. Every access inserts wait states while it crosses to
-the core clock. Bursts are served as single transfers.
+the core clock. Bursts are served as single transfers, so NONSEQ and SEQ are
+taken alike, and IDLE and BUSY alike start nothing. Only ``htrans[1]`` is
+therefore read.
 
 Clocks, resets and test, north edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
