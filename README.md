@@ -46,7 +46,7 @@ figures are estimates.
 | top size | about 15,000 cells | 9,282 synthesized, 21,108 placed | top sign-off (r13) |
 | SRAMs | 48 | 48 | |
 | outline | about 2.2:1 | 683.9 x 317.5 um (2.15:1) | top floorplan |
-| slice utilization | 54% at the start | 54.0% at the floorplan | slice floorplan |
+| slice utilization | 54% at the start | 54.0% at the floorplan, 55.0% placed, 55.4% routed | own floorplan check; slice sign-off (s10) |
 
 `GB_ENTRIES` is 16, which brings the slice nearest its planned size
 ([runs/gb_entries.rst](runs/gb_entries.rst)).
@@ -95,10 +95,12 @@ sign-off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off function checks of both levels, both flows with equivalence of the placed slice, early sign-off of both levels, and the project's floorplan, scan and reset checks; ends with `N passed, N failed` |
+| `bash .ci/run` | the test command: sign-off function checks of both levels, both flows with equivalence of the placed slice, early sign-off of both levels, and the project's floorplan, scan, reset and walk-order checks; ends with `N passed, N failed` |
 | `make handoff` | both levels to GDS with the slice's LEF and Liberty views |
 | `make signoff` | `make handoff`, then a whole sign-off run of each level and the project's own checks |
 | `make flat-timing clock-tree slvt-share scan-flush` | the project's own measurements on the routed levels |
+| `make order-check xcheck` | the walk-order check at the slice pins and the four-state reset check, each with a `-fault` case |
+| `make layout-images` | the pictures in `doc/images`, drawn from the final DEF of each level |
 | `make model` | the Murphi models of the ordering (outside CI; needs the `rumur` package) |
 
 `build/` is a work folder and is never committed.
