@@ -67,8 +67,9 @@ Closed:
 - The project's own checks: flat timing, flat clock insertion and skew, SLVT
   share, scan flush through all 18 chains, the floorplan and scan targets,
   a four-state simulation in which no control output is unknown after
-  reset, and the order of walk starts and fills at every slice's pins. Each is seen to fail on a broken input. The placed slice is proved
-  equal to its RTL.
+  reset, and the order of walk starts and fills at every slice's pins.
+  Each is seen to fail on a broken input. The placed slice is proved equal
+  to its RTL.
 - Murphi models of the message order and of the slice pipeline, with the
   slice's slot-request rule, and 14 variants that each lose one rule or
   tighten one bound and give the expected counterexample.
@@ -84,6 +85,8 @@ Open:
   can see, but the tool's proof of that gave up.
 - The top has 9,282 cells of its own against the planned 15,000; nothing was
   added to reach the estimate.
+- The top bench's twelve runs take about 34 s together, close to the 40 s
+  that the sign-off allows for all of them.
 
 ## Building
 
