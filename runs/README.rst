@@ -22,6 +22,7 @@ s7    routed, sign-off   GB 16        +17.7    0      +7.3      3 edges    0    
 s8    routed, sign-off   GB 16, s.e.  +37.0    0      +7.6      n/a        0     3,708 um2    slice_pin_gate.rst
 s9    whole sign-off     frozen       +7.9     0      +7.9      n/a        0     3,726 um2    slice_signoff.rst
 s10   whole sign-off     frozen       +7.9     0      +7.9      n/a        0     3,726 um2    top_signoff.rst
+s11   release run        frozen       +7.9     0      +7.9      n/a        0     3,726 um2    top_signoff.rst
 ===== ================== ============ ======== ====== ========= ========== ===== ============ ===============================
 
 "s.e." is the RTL with the fill and walk pin registers on a plain enable
@@ -51,6 +52,7 @@ r10   whole, stopped     routed (s9)      n/a                         n/a       
 r11   logic, timing      routed (s9)      +15.4    0          +1.3     346 edges       0      2,940 um2            top_signoff.rst
 r12   whole sign-off     routed (s9)      +15.4    0          +1.3     346 edges       0      2,940 um2            top_signoff.rst
 r13   whole sign-off     routed (s9)      +15.4    0          +1.3     346 edges       0      2,940 um2            top_signoff.rst
+r14   release run        routed (s11)     +15.4    0          +1.3     346 edges       0      2,940 um2            top_signoff.rst
 ===== ================== ================ ======== ========== ======== =============== ====== ==================== =====================
 
 The top's WNS at placement (t1 to t3) is the worst slice crossing against its
@@ -60,7 +62,8 @@ are edges or tracks over the adjusted capacity that still had free tracks.
 r9 is the sign-off tool's run of the timing, layout and decks groups on
 the layout of r8. r10 was the first whole run on that layout, stopped after
 its logic checks failed. r11 to r13 are on the top rebuilt with the new
-reset bypass (commit c55bfa6); r13 is the first SIGNOFF PASS of the top. s10 is the slice's whole run that the top's
+reset bypass (commit c55bfa6); r13 is the first SIGNOFF PASS of the top. s11 and r14 are
+the whole runs of ``make signoff`` in a clean checkout of commit b2e7d96. s10 is the slice's whole run that the top's
 levels check and power read, on the unchanged layout of s9.
 
 Synthesis

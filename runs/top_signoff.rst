@@ -137,3 +137,25 @@ The worst hold paths, at FF::
     fill_perm[3]  to u_fill.incoming[106]$_SDFF_PP0_   0.0013 slack (MET)
     fill_perm[1]  to u_fill.incoming[104]$_SDFF_PP0_   0.0015 slack (MET)
     fill_pa[35]   to u_fill.incoming[98]$_SDFF_PP0_    0.0018 slack (MET)
+
+Release run: make signoff from a clean checkout
+-----------------------------------------------
+
+``make THREADS=7 signoff`` ran in a fresh clone of commit b2e7d96 with an
+empty ``build/``. It rebuilt both levels from synthesis to GDS, ran the
+whole sign-off of the slice (s11) and of the top (r14), and then the
+project's own checks, in 82 minutes:
+
+::
+
+    SIGNOFF PASS vdtlb_slice: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults
+    SIGNOFF PASS vdtlb_top: 30 passed; not applicable: frozen, antenna,
+    rebuilt, faults
+
+The rebuilt slice and top DEFs are identical to those of s10 and r13, so
+every layout figure is theirs, and the record check found the figures of
+runs/signoff.csv again. The top bench there already had the early-walk case
+of ``+test=race``: mutants 30 of 30 and 20 of 20, all twelve runs in 34.8 s.
+Every own check passed, each fault case failed as it must, and eqcheck
+proved the placed slice equal to its RTL.

@@ -10,11 +10,11 @@ to its slice. It is built in ASAP7.
 
 ![Routed top level: eight slices in two rows around the spine](doc/images/top_final.png)
 
-**Status: both levels pass sign-off in whole runs; `make signoff` from a
-clean checkout has not been run yet.** Both levels are routed to GDS, and
-each has a whole sign-off run on the build of commit 60a20c8: the slice with SIGNOFF PASS
-(s10) and the top with SIGNOFF PASS (r13). The project's own flat timing, clock
-tree, SLVT, scan and floorplan checks pass on the same build. The runs behind
+**Status: signed off.** `make signoff` in a clean checkout of commit
+b2e7d96 rebuilt both levels to GDS and gave SIGNOFF PASS for the slice (run
+s11) and the top (run r14), and every one of the project's own checks passed
+(82 minutes at 7 threads). Later commits change only documents. The layouts
+are identical to those of the recorded runs s10 and r13. The runs behind
 the figures are in [runs/](runs/README.rst).
 
 ## Targets
@@ -26,8 +26,8 @@ figures are estimates.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, setup, slice | 833 ps | +7.9 ps | slice sign-off, whole run (s10) |
-| core clock, setup, top | 833 ps | +15.4 ps | top sign-off, whole run (r13) |
+| core clock, setup, slice | 833 ps | +7.9 ps | slice sign-off, whole run (s10, s11) |
+| core clock, setup, top | 833 ps | +15.4 ps | top sign-off, whole run (r13, r14) |
 | core clock, setup, flat | 833 ps | +7.3 ps | own flat timing, both levels extracted |
 | hold at FF, slice / top / flat | 0 | +7.9 / +1.3 / +1.1 ps | the same three runs |
 | DMA ports in / out | 300 / 330 ps | met | SDC budgets, top sign-off (r13) |
