@@ -32,28 +32,13 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Height over width follows the top floorplan, which puts two rows of four slices around the spine.
-set utilization 0.54
-set aspect [expr {137.0 / 160.0}]
-set site_width 0.054
-set row_height 0.27
-set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
-set tap_distance 25
-set tap_area [master_area $tap_master]
-
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-for {set round 0} {$round < 4} {incr round} {
-    set width [expr {sqrt($core_area / $aspect)}]
-    set height [expr {$core_area / $width}]
-    set taps [expr {($height / $row_height) * ($width / (2 * $tap_distance) + 2.5)}]
-    set core_area [expr {($cell_area + $scan_area + $macro_area + $taps * $tap_area) / $utilization}]
-}
-set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {ceil($height / $row_height) * $row_height}]
-
-puts [format "floorplan: cells %.1f um2, scan twins +%.1f um2, macros %.1f um2, taps about %.0f (%.1f um2)" \
-    $cell_area $scan_area $macro_area $taps [expr {$taps * $tap_area}]]
-puts [format "floorplan: outline %.3f x %.3f um (%.1f um2) for %.0f%% utilization" \
+# The outline was sized at 54% utilization from the netlist of RTL freeze and is frozen with it, so a
+# later netlist change moves neither the slice nor the top. The slice layout notes derive it.
+set width 162.648
+set height 139.320
+set utilization [expr {($cell_area + $scan_area + $macro_area) / ($width * $height)}]
+puts [format "floorplan: cells %.1f um2, scan twins +%.1f um2, macros %.1f um2" $cell_area $scan_area $macro_area]
+puts [format "floorplan: outline %.3f x %.3f um (%.1f um2), %.1f%% before taps" \
     $width $height [expr {$width * $height}] [expr {100 * $utilization}]]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
@@ -118,7 +103,7 @@ foreach name [concat $ways $banks] {
 puts [format "floorplan: pair channels %.1f um, 64x256 channel %.1f um" $pair_channel $bank_channel]
 
 # TAPS
-tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 2 -halo_width_y 2
 
 # POWER GRID
@@ -161,33 +146,6 @@ proc bus {name} {
     lsort -dictionary $bits
 }
 
-set pin_groups {
-    {lka_valid lka_va lka_pasid lka_fn lka_acc}
-    {lkb_valid lkb_va lkb_pasid lkb_fn lkb_acc}
-    {rs_valid rs_port rs_pa rs_perm rs_size rs_hit}
-    {scan_in scan_out clk_core rst_n scan_en test_mode}
-    {st_slot_req st_walk_done st_fill_done st_fill_drop}
-    {iv_start iv_op iv_va iv_range iv_pasid iv_fn}
-    {fl_valid fl_va fl_pasid fl_fn fl_pa fl_perm fl_size fl_mask}
-}
-set pin_order {}
-foreach group $pin_groups {
-    foreach name $group {
-        lappend pin_order {*}[bus $name]
-    }
-    lappend pin_order {} {}
-}
-set pin_order [lrange $pin_order 0 end-2]
-set signal_ports 0
-foreach bterm [$block getBTerms] {
-    if {![[$bterm getNet] isSpecial]} {
-        incr signal_ports
-    }
-}
-if {[llength [lsearch -all -not -exact $pin_order {}]] != $signal_ports} {
-    error "floorplan: the pin order does not cover every signal port"
-}
-
 # Pins are kept off the M5 supply straps, which are centred at 0.3 and 0.492 um in every 5.4 um and
 # cover 0.24 to 0.552 um. A pin centre keeps 0.06 um from them, since the straps are five tracks wide
 # and need more than the minimum spacing.
@@ -196,38 +154,53 @@ proc clear_of_straps {x} {
     expr {$phase < 0.168 || $phase > 0.624}
 }
 
-set pin_margin 3.0
 set pin_length 0.4
-set slot [expr {($width - 2 * $pin_margin) / [llength $pin_order]}]
 set track_pitch 0.048
 set track_offset 0.012
 set used {}
-set index 0
-foreach name $pin_order {
-    set aim [expr {$pin_margin + ($index + 0.5) * $slot}]
-    incr index
-    if {$name eq {}} {
-        continue
+set placed_ports {}
+set plan [open flow/slice/pin_plan.txt]
+foreach line [split [read $plan] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    lassign $line interface edge layer first pitch
+    if {$edge ne "north" || $layer ne "M5"} {
+        error "floorplan: $interface is planned on $layer at the $edge edge, but every slice pin is on M5 at the north edge"
     }
-    set track [expr {round(($aim - $track_offset) / $track_pitch)}]
-    for {set step 0} {$step < 40} {incr step} {
-        foreach candidate [list [expr {$track + $step}] [expr {$track - $step}]] {
-            set x [expr {$track_offset + $candidate * $track_pitch}]
-            if {[clear_of_straps $x] && $candidate ni $used} {
-                break
+    set aim $first
+    foreach name [lrange $line 5 end] {
+        foreach bit [bus $name] {
+            set track [expr {round(($aim - $track_offset) / $track_pitch)}]
+            for {set step 0} {$step < 40} {incr step} {
+                foreach candidate [list [expr {$track + $step}] [expr {$track - $step}]] {
+                    set x [expr {$track_offset + $candidate * $track_pitch}]
+                    if {[clear_of_straps $x] && $candidate ni $used} {
+                        break
+                    }
+                    set x {}
+                }
+                if {$x ne {}} {
+                    break
+                }
             }
-            set x {}
-        }
-        if {$x ne {}} {
-            break
+            lappend used $candidate
+            lappend placed_ports $bit
+            place_pin -pin_name $bit -layer M5 -location [list $x [expr {$height - $pin_length / 2}]] \
+                -pin_size [list 0.024 $pin_length]
+            set aim [expr {$aim + $pitch}]
         }
     }
-    lappend used $candidate
-    place_pin -pin_name $name -layer M5 -location [list $x [expr {$height - $pin_length / 2}]] \
-        -pin_size [list 0.024 $pin_length]
 }
-puts [format "floorplan: %d pins on M5 along the north edge, %.3f um apart on average" \
-    [llength $used] $slot]
+close $plan
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+    if {![[$bterm getNet] isSpecial]} {
+        incr signal_ports
+    }
+}
+if {[llength [lsort -unique $placed_ports]] != $signal_ports || [llength $placed_ports] != $signal_ports} {
+    error "floorplan: the pin plan places [llength $placed_ports] pins for $signal_ports signal ports"
+}
+puts [format "floorplan: %d pins on M5 along the north edge" [llength $used]]
 
 # FIGURES
 set tap_count 0
