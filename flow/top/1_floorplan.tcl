@@ -131,20 +131,71 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x 0.5 -halo_width_y 0.54 -row_min_width 14
 
 # PINS
-# DMA ports on the west edge and host ports on the east edge stay within the spine. AHB-Lite, clocks,
-# resets and scan enter from the north edge over the centre channel.
-set spine_span "[expr {$spine_bottom + 1.0}]-[expr {$spine_top - 1.0}]"
-set dma_ports [get_ports {rx_* tx_*}]
-set host_ports [get_ports {fill_* inv_*}]
-set north_ports [get_ports {ahb_* clk_core clk_fab rst_core_n rst_fab_n test_mode scan_en scan_in[*] scan_out[*]}]
-set_io_pin_constraint -pin_names $dma_ports -region left:$spine_span
-set_io_pin_constraint -pin_names $host_ports -region right:$spine_span
-set_io_pin_constraint -pin_names $north_ports -region top:[expr {$centre_left + 0.5}]-[expr {$centre_right - 0.5}]
-set placed_ports [expr {[llength $dma_ports] + [llength $host_ports] + [llength $north_ports]}]
-if {$placed_ports != [llength [get_ports *]]} {
-    error "floorplan: [expr {[llength [get_ports *]] - $placed_ports}] ports have no edge in the pin plan"
+# Every port is placed from the pin plan, in the order and at the pitch that it gives, on the die edge.
+# The DMA and host ports stay within the spine, and the north ports within the centre channel.
+proc bus_bits {name} {
+    set bits {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set bterm_name [$bterm getName]
+        if {$bterm_name eq $name} {
+            return [list $name]
+        }
+        if {[string first "$name\[" $bterm_name] == 0 && [regexp {\[(\d+)\]$} $bterm_name -> bit]} {
+            lappend bits [list $bit $bterm_name]
+        }
+    }
+    if {![llength $bits]} {
+        error "floorplan: the pin plan names $name, which is no port"
+    }
+    lmap entry [lsort -integer -index 0 $bits] {lindex $entry 1}
 }
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 0
+
+set spine_bottom_edge [expr {$spine_bottom + 0.5}]
+set spine_top_edge [expr {$spine_top - 0.5}]
+set edge_ranges [dict create west [list $spine_bottom_edge $spine_top_edge] east [list $spine_bottom_edge $spine_top_edge] \
+    north [list [expr {$centre_left + 0.5}] [expr {$centre_right - 0.5}]]]
+set pin_length 0.084
+set pin_widths [dict create M4 0.024 M5 0.024 M6 0.032 M7 0.032]
+set placed_ports {}
+set plan [open flow/top/pin_plan.txt]
+foreach line [split [read $plan] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    lassign $line interface edge layer first pitch
+    set bits {}
+    foreach name [lrange $line 5 end] {
+        lappend bits {*}[bus_bits $name]
+    }
+    set last [expr {$first + ([llength $bits] - 1) * $pitch}]
+    lassign [dict get $edge_ranges $edge] low high
+    if {$first < $low || $last > $high} {
+        error [format "floorplan: %s runs from %.3f to %.3f um, outside %.3f to %.3f on the %s edge" \
+            $interface $first $last $low $high $edge]
+    }
+    set position $first
+    foreach bit $bits {
+        switch $edge {
+            west {set location [list [expr {$pin_length / 2}] $position]}
+            east {set location [list [expr {$die_width - $pin_length / 2}] $position]}
+            north {set location [list $position [expr {$die_height - $pin_length / 2}]]}
+        }
+        set size [list $pin_length [dict get $pin_widths $layer]]
+        if {$edge eq "north"} {
+            set size [lreverse $size]
+        }
+        place_pin -pin_name $bit -layer $layer -location $location -pin_size $size
+        lappend placed_ports $bit
+        set position [expr {$position + $pitch}]
+    }
+    puts [format "floorplan: %-13s %d pins on %s, %s edge, %.3f to %.3f um" $interface [llength $bits] $layer $edge \
+        $first $last]
+}
+close $plan
+if {[llength [lsort -unique $placed_ports]] != [llength $placed_ports]} {
+    error "floorplan: the pin plan names a port twice"
+}
+if {[llength $placed_ports] != [llength [get_ports *]]} {
+    error "floorplan: [expr {[llength [get_ports *]] - [llength $placed_ports]}] ports are not in the pin plan"
+}
 
 # PLACEMENT REGIONS
 # Each region holds the registers of its units. Logic between registers has no region and settles
