@@ -26,15 +26,18 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.50
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 # The M7 straps stop at the core edge. Taken to the die edge, they covered 13 of the north ports on M7,
-# which the router could then not reach.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
+# which the router could then not reach. They repeat every 5.4 um, which matches the pitch of the slice's
+# M6 supply pins and gives each slice twice the V6 and V7 stacks of a 10.8 um pitch.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 5.4 -offset 2.7
 
 # The M8 and M9 straps repeat every 10 um with VDD and VSS 5 um apart. Each rail has bumps on a 50 um
 # pitch, VSS offset by 25 um in both directions, so every bump centre lies on a strap of its own net.
+# The straps are 1.8 um wide, under the 2 um that the layers allow, because the mesh carried most of
+# the drop from the bumps to the slices at 1.6 um.
 set bump_pitch 50.0
 set bump_first 25.0
 set mesh_pitch 10.0
-set mesh_width 1.6
+set mesh_width 1.8
 set core [[ord::get_db_block] getCoreArea]
 set core_left [expr {[$core xMin] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set core_bottom [expr {[$core yMin] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]

@@ -86,7 +86,7 @@ if {[sta::worst_slack -max] < $far_off} {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -skip_pin_swap
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 global_connect
@@ -110,7 +110,7 @@ set rules $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
 report_stage_timing 6_detailed_route
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
-    repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $rules] \
+    repair_routed_timing -hold_margin 10 -extract_args [list -ext_model_file $rules] \
         -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
     write_stage 6_route
     extract_parasitics -for_timing -ext_model_file $rules
