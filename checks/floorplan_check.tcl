@@ -51,12 +51,16 @@ if {$level eq "slice"} {
     set floorplan_def [setting FLOORPLAN_DEF build/slice/1_floorplan.def]
     set placed_def [setting PLACED_DEF build/slice/3_place.def]
     set flow_settings [setting FLOW_SETTINGS flow/slice/setup.tcl]
+    set floorplan_script [setting FLOORPLAN_SCRIPT flow/slice/1_floorplan.tcl]
+    set pin_plan [setting PIN_PLAN flow/slice/pin_plan.txt]
     set top_layer 6
 } else {
     set floorplan_def {}
     set placed_def [setting PLACED_DEF build/top/3_place.def]
     set flow_settings [setting FLOW_SETTINGS flow/top/3_place.tcl]
     set slice_lef [setting SLICE_LEF build/slice/vdtlb_slice.lef]
+    set floorplan_script {}
+    set pin_plan [setting PIN_PLAN flow/top/pin_plan.txt]
     set top_layer 7
 }
 
@@ -76,7 +80,7 @@ if {$level eq "slice"} {
 }
 
 set missing {}
-foreach path [concat $lefs $floorplan_def $placed_def $flow_settings] {
+foreach path [concat $lefs $floorplan_def $placed_def $flow_settings $floorplan_script $pin_plan] {
     if {![file isfile $path] || [file size $path] == 0} {
         lappend missing $path
     }
@@ -470,6 +474,85 @@ proc pin_layer_item {} {
         "pins $summary, signal layers M$low-M$high[expr {[llength $wrong] ? ", wrong: [join [lrange $wrong 0 4] {, }]" : ""}]"
 }
 
+# PIN PLAN
+# Each pin's planned place: {bterm layer edge position} in plan order, with positions in microns along
+# the edge. A bus takes its bits from bit 0 up.
+proc planned_pins {path} {
+    set bterms [dict create]
+    foreach bterm [signal_bterms] {
+        dict set bterms [$bterm getName] $bterm
+    }
+    set planned {}
+    set handle [open $path]
+    set lines [split [read $handle] \n]
+    close $handle
+    foreach line $lines {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {[llength $line] < 6 || ![string is double -strict [lindex $line 3]] ||
+                ![string is double -strict [lindex $line 4]]} {
+            error "unreadable line in the pin plan: $line"
+        }
+        lassign $line interface edge layer position pitch
+        foreach name [lrange $line 5 end] {
+            set bits {}
+            dict for {bterm_name bterm} $bterms {
+                if {$bterm_name eq $name} {
+                    lappend bits [list 0 $bterm]
+                } elseif {[string first "$name\[" $bterm_name] == 0 && [regexp {\[(\d+)\]$} $bterm_name -> bit]} {
+                    lappend bits [list $bit $bterm]
+                }
+            }
+            if {![llength $bits]} {
+                error "the pin plan names $name, which is no port"
+            }
+            foreach entry [lsort -integer -index 0 $bits] {
+                lappend planned [list [lindex $entry 1] $layer $edge $position]
+                set position [expr {$position + $pitch}]
+            }
+        }
+    }
+    return $planned
+}
+
+# Every signal port is in the plan once, on its planned layer and edge, within the tolerance of its
+# planned position and in plan order along each edge.
+proc pin_plan_item {path tolerance} {
+    set planned [planned_pins $path]
+    set names [lmap entry $planned {[lindex $entry 0] getName}]
+    set wrong {}
+    if {[llength [lsort -unique $names]] != [llength $names]} {
+        lappend wrong "a port is planned twice"
+    }
+    set missing [expr {[llength [signal_bterms]] - [llength [lsort -unique $names]]}]
+    if {$missing} {
+        lappend wrong "$missing ports not in the plan"
+    }
+    set worst 0.0
+    set last [dict create]
+    foreach entry $planned {
+        lassign $entry bterm layer edge position
+        set box [box_of $bterm]
+        lassign [nearest_edge $box $::die] actual_edge distance
+        lassign $box x0 y0 x1 y1
+        set along [expr {$edge in {north south} ? [um [expr {($x0 + $x1) / 2.0}]] : [um [expr {($y0 + $y1) / 2.0}]]}]
+        set offset [expr {abs($along - $position)}]
+        set worst [expr {max($worst, $offset)}]
+        if {$actual_edge ne $edge || [um $distance] > 0.1} {
+            lappend wrong "[$bterm getName] on the $actual_edge edge, planned $edge"
+        } elseif {[bterm_layers $bterm] ne [list $layer]} {
+            lappend wrong "[$bterm getName] on [bterm_layers $bterm], planned $layer"
+        } elseif {$offset > $tolerance} {
+            lappend wrong [format "%s at %.3f um, planned %.3f" [$bterm getName] $along $position]
+        } elseif {[dict exists $last $edge] && $along <= [dict get $last $edge]} {
+            lappend wrong "[$bterm getName] out of plan order"
+        }
+        dict set last $edge $along
+    }
+    list [expr {![llength $wrong]}] [format "%d pins of %s, worst %.3f um from plan (%.3f allowed)%s" \
+        [llength $planned] [file tail $path] $worst $tolerance \
+        [expr {[llength $wrong] ? ", [llength $wrong] wrong: [join [lrange $wrong 0 4] {, }]" : ""}]]
+}
+
 # Depth of the strip in front of an instance edge that holds no placement site, in microns.
 proc keepout_depth {inst edge} {
     lassign [box_of $inst] x0 y0 x1 y1
@@ -538,6 +621,24 @@ if {$level eq "slice"} {
         lassign [utilization] percent core
         list 1 [format "%.2f%% of %.1f um2 core in %s" $percent $core [file tail $placed_def]]
     }
+
+    item "outline frozen" {
+        set handle [open $floorplan_script]
+        set text [read $handle]
+        close $handle
+        if {![regexp -line {^set width ([0-9.]+)$} $text -> width] || ![regexp -line {^set height ([0-9.]+)$} $text -> height]} {
+            error "no frozen width and height in [file tail $floorplan_script]"
+        }
+        lassign $die x0 y0 x1 y1
+        set actual_width [um [expr {$x1 - $x0}]]
+        set actual_height [um [expr {$y1 - $y0}]]
+        list [expr {abs($actual_width - $width) < 0.0005 && abs($actual_height - $height) < 0.0005}] \
+            [format "die %.3f x %.3f um, frozen at %.3f x %.3f um in %s" $actual_width $actual_height $width $height \
+                [file tail $floorplan_script]]
+    }
+
+    # A pin goes to the nearest free track clear of the M5 straps, which can be up to 0.3 um from its aim.
+    item "pins at their planned places" {pin_plan_item $pin_plan 0.5}
 
     item "signal pins on the spine edge" {
         set edges [dict create]
@@ -808,6 +909,8 @@ if {$level eq "top"} {
         list $ok [format "%.3f um between %s and %s, widest channel %.3f um, %d of %d north pins over it" \
             $width [$left getName] [$right getName] $widest [expr {$north_pins - $outside}] $north_pins]
     }
+
+    item "pins at their planned places" {pin_plan_item $pin_plan 0.0005}
 
     item "pins by edge" {
         set plan [list west {rx_* tx_*} east {fill_* inv_*} north $north_groups]

@@ -76,6 +76,42 @@ def cut_scan(lines, count):
     sys.exit(f"break_def: fewer than {count} scan inputs")
 
 
+# The pin moves along its edge by the given distance, so it stays on its edge and layer.
+def shift_pin(lines, name, microns):
+    units = int(next(line.split()[3] for line in lines if line.startswith("UNITS DISTANCE MICRONS")))
+    die = next(DIE_AREA.match(line) for line in lines if line.startswith("DIEAREA"))
+    x0, y0, x1, y1 = (int(value) for value in die.groups())
+    start, end = section(lines, "PINS")
+    inside = False
+    for index in range(start, end):
+        begin = PIN_START.match(lines[index])
+        if begin:
+            inside = begin.group(1) == name
+        placed = PIN_PLACED.match(lines[index]) if inside else None
+        if placed:
+            x, y = int(placed.group(2)), int(placed.group(3))
+            step = round(microns * units)
+            if min(x - x0, x1 - x) < min(y - y0, y1 - y):
+                y += step
+            else:
+                x += step
+            lines[index] = f"{placed.group(1)}{x} {y}{placed.group(4)}\n"
+            return f"{name} shifted by {microns} um along its edge to ({x} {y})"
+    sys.exit(f"break_def: no placed pin {name}")
+
+
+def grow_die(lines, microns):
+    units = int(next(line.split()[3] for line in lines if line.startswith("UNITS DISTANCE MICRONS")))
+    for index, line in enumerate(lines):
+        die = DIE_AREA.match(line)
+        if die:
+            x0, y0, x1, y1 = (int(value) for value in die.groups())
+            x1 += round(microns * units)
+            lines[index] = f"DIEAREA ( {x0} {y0} ) ( {x1} {y1} ) ;\n"
+            return f"die widened by {microns} um"
+    sys.exit("break_def: no DIEAREA")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a copy of a placed DEF with one fault in it.")
     parser.add_argument("source")
@@ -84,6 +120,8 @@ def main():
     fault.add_argument("--mirror", metavar="MASTER", help="mirror the first instance of MASTER about its y axis")
     fault.add_argument("--orient", metavar="NAME=ORIENT", help="give component NAME the DEF orientation ORIENT")
     fault.add_argument("--move-pin", metavar="PORT", help="move PORT to the opposite edge")
+    fault.add_argument("--shift-pin", metavar="PORT=MICRONS", help="move PORT along its edge")
+    fault.add_argument("--grow-die", metavar="MICRONS", type=float, help="widen the die")
     fault.add_argument("--cut-scan", metavar="N", type=int, help="disconnect the scan input of the Nth scan flop")
     arguments = parser.parse_args()
 
@@ -97,6 +135,11 @@ def main():
         change = set_orient(lines, name, orient)
     elif arguments.move_pin:
         change = move_pin(lines, arguments.move_pin)
+    elif arguments.shift_pin:
+        name, microns = arguments.shift_pin.rsplit("=", 1)
+        change = shift_pin(lines, name, float(microns))
+    elif arguments.grow_die is not None:
+        change = grow_die(lines, arguments.grow_die)
     else:
         change = cut_scan(lines, arguments.cut_scan)
 
