@@ -50,7 +50,8 @@ define floorplan_refusal
 endef
 
 FLOORPLAN_FAULTS := fault-slice-macro-mirrored fault-slice-pin-moved fault-slice-scan-cut \
-	fault-top-slice-unmirrored fault-top-pin-moved fault-slice-no-layers fault-top-no-def
+	fault-top-slice-unmirrored fault-top-pin-moved fault-slice-no-layers fault-top-no-def \
+	fault-slice-outline-grown fault-slice-pin-off-plan fault-top-pin-off-plan
 .PHONY: $(FLOORPLAN_FAULTS)
 
 floorplan-check-fault: $(FLOORPLAN_FAULTS)
@@ -69,6 +70,15 @@ fault-top-slice-unmirrored:
 
 fault-top-pin-moved:
 	$(call floorplan_fault,top,--move-pin fill_valid,pins by edge)
+
+fault-slice-outline-grown:
+	$(call floorplan_fault,slice,--grow-die 0.054,outline frozen)
+
+fault-slice-pin-off-plan:
+	$(call floorplan_fault,slice,--shift-pin fl_va[0]=1.0,pins at their planned places)
+
+fault-top-pin-off-plan:
+	$(call floorplan_fault,top,--shift-pin rx_req_va[3]=0.048,pins at their planned places)
 
 fault-slice-no-layers:
 	@mkdir -p $(FAULTS_BUILD)

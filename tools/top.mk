@@ -12,7 +12,7 @@ THREADS ?= 4
 
 # A sign-off run's parasitics folder, when given, times the ECO round on sign-off's own extraction.
 TOP_ECO_PARASITICS ?=
-TOP_ECO_HOLD_MARGIN ?= 0
+TOP_ECO_HOLD_MARGIN ?=
 
 # The slice views are named by their full path, which no rule of the slice flow has as a target, so a
 # top build takes the newest views as they are and never starts the slice flow itself.
