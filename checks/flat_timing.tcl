@@ -11,6 +11,10 @@ proc setting {name default} {
 }
 
 set threads [setting FLAT_THREADS 2]
+# The tool of each session is given by the make rules in tools/checks.mk, as its command words before
+# the script; the thread count is added here. Without them the sessions run on the open tool.
+set estimate_command [setting FLAT_ESTIMATE_COMMAND {openroad -exit -no_init}]
+set timing_command [setting FLAT_TIMING_COMMAND {sta -no_init -no_splash -exit}]
 set out_dir [setting FLAT_OUT build/measure/flat_timing]
 set estimated_levels [setting FLAT_ESTIMATE {}]
 set separate_slice_clocks [expr {"top" in $estimated_levels && "slice" ni $estimated_levels}]
@@ -20,7 +24,7 @@ set separate_slice_clocks [expr {"top" in $estimated_levels && "slice" ni $estim
 # parasitics are written into the output folder first. Every other level needs its final netlist and
 # extracted SPEF.
 proc level_inputs {level out_dir} {
-    global estimated_levels flat_script threads
+    global estimated_levels flat_script threads estimate_command
     set upper [string toupper $level]
     set module vdtlb_$level
     if {$level ni $estimated_levels} {
@@ -48,7 +52,7 @@ proc level_inputs {level out_dir} {
     set ::env(FLAT_DEF) $def
     set ::env(FLAT_NETLIST_OUT) $netlist
     set ::env(FLAT_SPEF_OUT) $spef
-    if {[catch {exec openroad -exit -no_init -threads $threads $flat_script > $out_dir/estimate_$level.log 2>@1}]} {
+    if {[catch {exec {*}$estimate_command -threads $threads $flat_script > $out_dir/estimate_$level.log 2>@1}]} {
         error "the parasitic estimate of $level failed, see $out_dir/estimate_$level.log"
     }
     if {![file exists $spef] || [file size $spef] == 0} {
@@ -351,7 +355,7 @@ foreach mode $modes {
         set ::env(FLAT_CORNER) $corner
         set ::env(FLAT_OUT) $out_dir
         set started [clock seconds]
-        set status [catch {exec sta -no_init -no_splash -threads $threads -exit $flat_script > $out_dir/$name.log 2>@1}]
+        set status [catch {exec {*}$timing_command -threads $threads $flat_script > $out_dir/$name.log 2>@1}]
         puts [format "session %s %s: %d s, log %s" $mode $corner [expr {[clock seconds] - $started}] $out_dir/$name.log]
         set source [open $out_dir/$name.log]
         foreach line [regexp -all -inline -line {^(?:parasitics|clocks|clock gates): .*$} [read $source]] {

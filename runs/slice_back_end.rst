@@ -15,9 +15,10 @@ routed layout. Each stopped on one cause, which the next run removed.
 - s4 routed with 14 router markers: M5 pins too close to the supply straps,
   and a pin at the corner where the two 64x256 macros touched. Pins now keep
   0.06 um from the straps, and the macros stand apart.
-- s5 stopped in detailed routing with DRT-0073, because a 1.08 um gap put 483
-  pins of the upper 64x256 off the M4 tracks. The gap is now 2.16 um, a whole
-  number of rows and of M4 tracks.
+- s5 stopped in detailed routing on the router's error that a pin has no
+  access point (the message is in `tools/README.rst <../tools/README.rst>`_),
+  because a 1.08 um gap put 483 pins of the upper 64x256 off the M4 tracks.
+  The gap is now 2.16 um, a whole number of rows and of M4 tracks.
 
 ===== ================ ========= ========= ======== ================
 run   stage            WNS (ps)  TNS (ps)  hold     overflow

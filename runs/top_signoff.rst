@@ -157,5 +157,5 @@ The rebuilt slice and top DEFs are identical to those of s10 and r13, so
 every layout figure is theirs, and the record check found the figures of
 runs/signoff.csv again. The top bench there already had the early-walk case
 of ``+test=race``: mutants 30 of 30 and 20 of 20, all twelve runs in 34.8 s.
-Every own check passed, each fault case failed as it must, and eqcheck
-proved the placed slice equal to its RTL.
+Every own check passed, each fault case failed as it must, and the
+equivalence checker proved the placed slice equal to its RTL.
