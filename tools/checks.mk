@@ -1,5 +1,8 @@
 CHECKS_BUILD := build/checks
-FLOORPLAN_CHECK := openroad -exit -no_init -threads 1 checks/floorplan_check.tcl
+# The floorplan check and the sessions of flat timing run in laypnr, which takes the OpenROAD commands
+# of their scripts as they are. The clock tree check and the layout pictures stay on the open tool.
+LAYPNR_CHECK := laypnr -exit -no_init -no_splash
+FLOORPLAN_CHECK := $(LAYPNR_CHECK) -threads 1 checks/floorplan_check.tcl
 FAULTS_BUILD := $(CHECKS_BUILD)/faults
 
 XCHECK_BUILD := $(CHECKS_BUILD)/xcheck
@@ -127,6 +130,9 @@ MEASURE_BUILD := build/measure
 MEASURE_THREADS := 2
 FLAT_ESTIMATE ?=
 FLAT_INPUTS := FLAT_ESTIMATE="$(FLAT_ESTIMATE)" FLAT_THREADS=$(MEASURE_THREADS)
+# The driver runs in tclsh and starts one session per mode and corner, and one per estimated level, with
+# these words before the script and the thread count.
+FLAT_TOOLS := FLAT_ESTIMATE_COMMAND="$(LAYPNR_CHECK)" FLAT_TIMING_COMMAND="$(LAYPNR_CHECK)"
 SLVT_SLICE ?= build/slice/final.def
 SLVT_TOP ?= build/top/final.def
 MEASURE_FAULTS := $(MEASURE_BUILD)/faults
@@ -136,7 +142,7 @@ MEASURE_FAULTS := $(MEASURE_BUILD)/faults
 
 flat-timing:
 	@mkdir -p $(MEASURE_BUILD)/flat_timing
-	$(FLAT_INPUTS) FLAT_OUT=$(MEASURE_BUILD)/flat_timing tclsh checks/flat_timing.tcl
+	$(FLAT_INPUTS) $(FLAT_TOOLS) FLAT_OUT=$(MEASURE_BUILD)/flat_timing tclsh checks/flat_timing.tcl
 
 clock-tree:
 	@mkdir -p $(MEASURE_BUILD)/clock_tree
@@ -209,7 +215,7 @@ slvt-share-fault:
 
 flat-timing-fault-no-spef:
 	@mkdir -p $(MEASURE_FAULTS)
-	@if $(FLAT_INPUTS) FLAT_SLICE_SPEF=$(MEASURE_FAULTS)/absent.spef FLAT_OUT=$(MEASURE_FAULTS)/no_spef \
+	@if $(FLAT_INPUTS) $(FLAT_TOOLS) FLAT_SLICE_SPEF=$(MEASURE_FAULTS)/absent.spef FLAT_OUT=$(MEASURE_FAULTS)/no_spef \
 		tclsh checks/flat_timing.tcl > $(MEASURE_FAULTS)/$@.log 2>&1; then \
 		echo "FAIL $@: flat timing passed without the slice SPEF"; exit 1; fi
 	@grep '^FAIL  inputs' $(MEASURE_FAULTS)/$@.log || { echo "FAIL $@: no input failure"; exit 1; }
@@ -231,7 +237,7 @@ scan-flush-fault: $(SCAN_NETLIST)
 	@echo "PASS $@"
 
 # A slice input net with a thousand times its resistance must show on the slice boundary paths at SS.
-FAULT_FLAT := $(FLAT_INPUTS) FLAT_MODES=func FLAT_CORNERS=SS
+FAULT_FLAT := $(FLAT_INPUTS) $(FLAT_TOOLS) FLAT_MODES=func FLAT_CORNERS=SS
 FAULT_SLICE_SPEF := $(MEASURE_FAULTS)/slice_spoilt.spef
 
 flat-timing-fault:

@@ -22,7 +22,7 @@ $(EQ_BUILD)/slice/in/ref.v: $(SLICE_STAMPS)/synth.sha
 $(EQ_BUILD)/slice/job.yaml: $(EQ_BUILD)/slice/in/ref.v $(EQ_BUILD)/slice/in/net.v
 	rm -rf $(EQ_BUILD)/slice/in/stages
 	cp -r $(SLICE_BUILD)/stages $(EQ_BUILD)/slice/in/stages
-	python3 checks/eq_job.py vdtlb_slice clk_core $(EQ_THREADS) $(EQ_SS_LIBS) $(EQ_MACRO_LIBS) > $@
+	python3 tools/eq_job.py vdtlb_slice clk_core $(EQ_THREADS) $(EQ_SS_LIBS) $(EQ_MACRO_LIBS) > $@
 
 slice-eqcheck: $(EQ_BUILD)/slice/job.yaml
 	cd $(EQ_BUILD)/slice && eqcheck --config job.yaml
