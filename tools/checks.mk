@@ -273,16 +273,18 @@ clock-tree-fault:
 	@echo "PASS $@"
 
 # LAYOUT PICTURES
-# The pictures in doc/images are drawn from the final DEF of each level.
+# The pictures in doc/images are drawn from the final DEF of each level. The top is drawn in KLayout from
+# its placement alone, without the supply mesh and the wires, so that the units of the spine show.
 IMAGE_DRAW := QT_QPA_PLATFORM=offscreen openroad -no_init -exit checks/layout_image.tcl
+IMAGE_CELL_LEFS := $(foreach flavor,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 
 .PHONY: layout-images
 layout-images:
 	@mkdir -p $(MEASURE_BUILD)/images
 	IMAGE_DEF=build/slice/final.def IMAGE_RESOLUTION=0.18 IMAGE_OUT=doc/images/slice_final.png \
 		$(IMAGE_DRAW) > $(MEASURE_BUILD)/images/slice.log 2>&1
-	IMAGE_DEF=build/top/final.def IMAGE_EXTRA_LEF=build/slice/vdtlb_slice.lef IMAGE_RESOLUTION=0.48 \
-		IMAGE_OUT=doc/images/top_final.png $(IMAGE_DRAW) > $(MEASURE_BUILD)/images/top.log 2>&1
+	python3 checks/top_image.py build/top/final.def --lef $(IMAGE_CELL_LEFS) build/slice/vdtlb_slice.lef \
+		--width 1400 --out doc/images/top_final.png > $(MEASURE_BUILD)/images/top.log 2>&1
 
 # WALK ORDER AT THE SLICE PINS
 # The top bench runs unchanged, with a checker bound into every slice. poppy adds one thread of its

@@ -4,7 +4,7 @@ SLICE_LOGS := $(SLICE_BUILD)/logs
 SLICE_RTL_LISTED := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vdtlb_slice.json"))["files"]))')
 SLICE_RTL := $(SLICE_RTL_LISTED) $(filter-out $(SLICE_RTL_LISTED),$(sort $(wildcard rtl/vdtlb_slice_*.sv)))
 SLICE_SDC := constraints/vdtlb_slice.sdc constraints/vdtlb_slice_func.sdc constraints/vdtlb_slice_shift.sdc
-SLICE_SETUP := flow/slice/setup.tcl
+SLICE_SETUP := flow/slice/setup.tcl tools/layout_hooks.tcl
 SLICE_REPORTS := flow/slice/reports.tcl
 
 GATESYN := gatesyn

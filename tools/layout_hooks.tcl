@@ -1,0 +1,21 @@
+# LAYOUT TOOL HOOKS
+# The layout stages call these procedures where they need a command that the layout tool has beyond
+# OpenROAD's own set.
+
+proc balance_clock_skew {max_skew} {
+    repair_clock_tree -max_skew $max_skew
+}
+
+proc repair_routed {hold_margin rules top_layer} {
+    repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
+        -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer]
+}
+
+proc wiring_faults {} {
+    check_wiring
+}
+
+# Repair may close paths within reach by sizing alone, and trades 20 um2 of area for each ps of period.
+proc repair_reach {args} {
+    set_opt_config -close_reachable 1 -area_per_period 20 {*}$args
+}
