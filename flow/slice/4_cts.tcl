@@ -128,7 +128,7 @@ foreach name $sram_clocks {
 }
 global_connect
 detailed_placement
-repair_clock_tree -max_skew 30
+balance_clock_skew 30
 
 # CONSTRAINTS WITH THE TREE
 # The port budgets count from the mean register arrival, which the SDC reads once the tree is there.

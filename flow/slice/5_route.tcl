@@ -68,8 +68,7 @@ set rules $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
 report_stage_timing 5_detailed_route
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
-    repair_routed_timing -hold_margin 8 -extract_args [list -ext_model_file $rules] \
-        -route_args [list -bottom_routing_layer M2 -top_routing_layer M6]
+    repair_routed 8 $rules M6
     write_stage 5_route
     extract_parasitics -for_timing -ext_model_file $rules
 }

@@ -14,7 +14,7 @@ global_connect
 
 # FINAL CHECKS
 check_placement -verbose
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 drt::check_drc -output_file $report_dir/6_finish_drc.rpt
 set drc_markers [drc_markers $report_dir/6_finish_drc.rpt]
 

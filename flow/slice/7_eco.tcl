@@ -110,7 +110,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $repor
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 drt::check_drc -output_file $report_dir/7_eco_drc_check.rpt
 set drc_markers [drc_markers $report_dir/7_eco_drc_check.rpt]
 

@@ -7,6 +7,7 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 set platform $::env(FLOW_HOME)/platforms/asap7
+source tools/layout_hooks.tcl
 set lib_dir $platform/lib/NLDM
 
 set_thread_count 4

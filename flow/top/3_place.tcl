@@ -91,7 +91,7 @@ puts [format "budgets: %d slice inputs and %d slice outputs held to %.0f ps" [ll
 # at 100 um with a third of the slew limit in hand before timing repair, which may then choose among
 # all buffers. Cell area counts for little in a spine that is a tenth full. The slews left after timing
 # repair are mended at a cut of 180 um, since a finer cut there adds buffers that no timing repair sees.
-set_opt_config -close_reachable 1 -area_per_period 20 -disable_buffer_pruning 1 -effort high
+repair_reach -disable_buffer_pruning 1 -effort high
 repair_design -max_wire_length 100 -slew_margin 30
 repair_timing -setup -skip_pin_swap
 repair_design -max_wire_length 180

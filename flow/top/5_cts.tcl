@@ -35,7 +35,7 @@ report_stage_clock 5_cts_before_repair
 # TIMING REPAIR
 # Setup binds at SS and hold at FF. The hold margin of 5 ps covers the gap between these estimates
 # and extracted wires at the short crossings next to the slices.
-set_opt_config -close_reachable 1 -area_per_period 20
+repair_reach
 repair_design
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 repair_timing -hold -hold_margin 5

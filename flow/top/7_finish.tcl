@@ -17,7 +17,7 @@ global_connect
 check_placement -verbose
 check_macros 7_finish
 check_supplies 7_finish
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 drt::check_drc -output_file $report_dir/7_finish_drc.rpt
 set drc_file [open $report_dir/7_finish_drc.rpt]
 set drc_markers [llength [regexp -all -inline -line {^\s*violation type:} [read $drc_file]]]

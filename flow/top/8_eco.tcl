@@ -121,7 +121,7 @@ if {[dict size $hold_ends]} {
 check_placement -verbose
 check_macros 8_eco
 check_supplies 8_eco
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 drt::check_drc -output_file $report_dir/8_eco_drc.rpt
 set drc_file [open $report_dir/8_eco_drc.rpt]
 set drc_markers [llength [regexp -all -inline -line {^\s*violation type:} [read $drc_file]]]

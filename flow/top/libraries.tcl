@@ -1,4 +1,5 @@
 set platform $env(FLOW_HOME)/platforms/asap7
+source tools/layout_hooks.tcl
 set lib_dir $platform/lib/NLDM
 set build_dir $env(TOP_BUILD)
 set report_dir $build_dir/reports
