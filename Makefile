@@ -9,6 +9,7 @@ include tools/top.mk
 include tools/checks.mk
 include tools/eqcheck.mk
 include model/model.mk
+include tests/formal/formal.mk
 
 # HAND-OFF VIEWS
 # The top reads the slice's views by path, so the slice is finished first.

@@ -1,0 +1,26 @@
+FORMAL_SOURCE := tests/formal/slice_mutant_106
+FORMAL_BUILD := build/formal/slice_mutant_106
+FORMAL_RTL := rtl/vdtlb_pkg.sv rtl/vdtlb_clock_gate.sv rtl/vdtlb_slice_plru_pick.sv rtl/vdtlb_slice_fill.sv \
+	rtl/vdtlb_slice_plru_touch.sv rtl/vdtlb_slice_bank_state.sv
+
+.PHONY: formal-mutant-106
+
+# SLICE MUTANT 106
+# The mutant copy of the fill unit is made from the RTL by a patch. Each task must end as listed: the
+# proofs and covers pass, and the control variants, which are not equivalent, fail.
+formal-mutant-106:
+	@rm -rf $(FORMAL_BUILD)
+	@mkdir -p $(FORMAL_BUILD)
+	@cp $(FORMAL_RTL) $(FORMAL_SOURCE)/*.sv $(FORMAL_SOURCE)/*.sby $(FORMAL_BUILD)/
+	@cp rtl/vdtlb_slice_fill.sv $(FORMAL_BUILD)/vdtlb_slice_fill_m106.sv
+	@cd $(FORMAL_BUILD) && patch -s -p0 < $(CURDIR)/tests/cases/slice_mutant_106.patch
+	@status=0; \
+	for run in fill:prove:PASS fill:pdr:PASS fill:cover:PASS fill:neg:FAIL \
+			state2m:prove:PASS state2m:cover:PASS state2m:neg:FAIL; do \
+		file=$${run%%:*}; rest=$${run#*:}; task=$${rest%%:*}; expect=$${rest#*:}; \
+		(cd $(FORMAL_BUILD) && timeout 900 sby -f $$file.sby $$task > $${file}_$$task.log 2>&1); \
+		result=$$(grep -o 'DONE (\(PASS\|FAIL\|ERROR\|UNKNOWN\|TIMEOUT\)' $(FORMAL_BUILD)/$${file}_$$task.log | tail -1 | cut -c7-); \
+		if [ "$$result" = "$$expect" ]; then echo "PASS $$file $$task: $$result as expected"; \
+		else echo "FAIL $$file $$task: '$$result', expected $$expect"; status=1; fi; \
+	done; \
+	exit $$status
