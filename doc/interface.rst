@@ -118,6 +118,19 @@ port           dir   bits   meaning
 ``scan_out``   out   16     chain outputs
 ============== ===== ====== ==============================================
 
+Scan test
+~~~~~~~~~
+
+In scan test both clocks run at a period of 10 ns. Each change of ``scan_en``
+or ``test_mode`` must be launched by a rising edge of ``clk_core``, arriving
+no earlier than that edge reaches the registers, and must then stay stable
+for at least 10 ns before the next rising edge of either clock. At the slice
+pins the bound is 12 core cycles (9.996 ns). A change between two edges of a
+free-running 10 ns clock therefore needs a skipped clock pulse.
+``rst_core_n`` must be held high while the chains shift. In capture,
+``test_mode`` at 1 takes it straight to the core flops, so it then follows
+the same rule as ``scan_en``.
+
 Registers
 ---------
 

@@ -84,12 +84,6 @@ modes = ["func"]
 reason = "core reset, asynchronous to the core clock, into its two-stage synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizer in scan test"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.request", "u_registers.acknowledge", "u_core_reset.second_stage"]
 reason = "four-phase request and acknowledge between the clocks, and the core reset state seen by the fabric side"

@@ -49,6 +49,39 @@ module scan_flush_tb;
 
   always #(SHIFT_PERIOD / 2) clk_core = ~clk_core;
 
+  // TEST PORT SETTLING
+  // The layout times scan_en and test_mode as multicycle paths of 12 core cycles (9.996 ns), and of
+  // 5 fabric cycles (10 ns) at the top, whose clk_fab runs from clk_core here. A change counts from the
+  // clock's first rising edge, because the tester sets both ports before it starts the clock.
+`ifdef SCAN_TOP
+  localparam realtime TEST_SETTLE = 5 * 2.0;
+`else
+  localparam realtime TEST_SETTLE = 12 * 0.833;
+`endif
+  bit clock_started = 1'b0;
+  bit test_change_pending = 1'b0;
+  realtime test_change_time;
+
+  always @(scan_en or test_mode) begin
+    if (clock_started) begin
+      test_change_pending = 1'b1;
+      test_change_time = $realtime;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (test_change_pending) begin
+      assert ($realtime - test_change_time >= TEST_SETTLE)
+      else begin
+        $display("FAIL scan_flush: scan_en or test_mode changed at %.3f ns, %.3f ns before the rising edge, under %.3f ns",
+                 test_change_time, $realtime - test_change_time, TEST_SETTLE);
+        $fatal(1, "test port settling");
+      end
+      test_change_pending = 1'b0;
+    end
+    clock_started = 1'b1;
+  end
+
   // PATTERN
   // Each chain gets its own pattern, so that a chain that ends on another chain's scan_out fails.
   logic [SHIFT_CYCLES-1:0] pattern [CHAIN_COUNT];
