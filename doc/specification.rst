@@ -17,12 +17,46 @@ Names
 level       module            instances                      planned cells
 =========== ================= ============================== ====================
 slice       ``vdtlb_slice``   ``u_slice0`` to ``u_slice7``   22,000 and 6 SRAMs
-top         ``vdtlb_top``     one                            15,000 of its own
+top         ``vdtlb_top``     one                            9,300 of its own
 =========== ================= ============================== ====================
 
 ``GB_ENTRIES`` is the number of fully associative 1 GB entries in each slice.
 It may be set from 4 to 16. Its value and the cell counts behind it are kept
 in the run records.
+
+The top was planned at 15,000 cells of its own and synthesizes to 9,282 (top
+sign-off, r14), so the plan now gives the measured size. The count below
+takes every flop and clock gate by its instance name and every logic cell
+by the unit of the flops it feeds. Cells that feed only top output ports,
+or only slice inputs, are counted apart.
+
+=================== ======== ================= ===================================
+unit                cells    flops and gates   contents
+=================== ======== ================= ===================================
+``u_fill``          2,216    831               fill unit and way-mask table
+``u_rx_responses``  1,423    665               RX response FIFO, 10 slots
+``u_tx_responses``  1,414    665               TX response FIFO, 10 slots
+``u_registers``     1,304    358               configuration registers, counters
+``u_dispatch``      835      172               slice hash, grant, credits
+``u_rx_buffer``     395      166               RX skid buffer
+``u_tx_buffer``     396      166               TX skid buffer
+``u_inv``           255      108               invalidation unit
+``u_ahb``           188      97                AHB-Lite front end
+``u_rx_tags``       161      80                RX tag delay line
+``u_tx_tags``       160      80                TX tag delay line
+``u_drain_check``   141      35                invalidation drain check
+reset               15       6                 both synchronizers, slice reset copy
+output ports        353      0                 logic that drives top ports only
+slice inputs        26       0                 logic that drives slice pins only
+total               9,282    3,429             3,388 flops and 41 clock gates
+=================== ======== ================= ===================================
+
+The plan's figure has no breakdown on record, so where it was high cannot be
+traced unit by unit. The count shows a top made of storage with shallow
+control: flops are 36% of the cells, and the two response FIFOs, the fill
+unit and the registers hold 6,357 of the 9,282. Layout adds 11,826 cells to
+the synthesized top (21,108 placed in r14) as buffers, hold cells and the
+clock tree. These are not part of the planned or corrected figure.
 
 Translations
 ------------
@@ -433,12 +467,40 @@ enable straight from ``fl_valid`` or ``iv_start`` and sit higher in the
 clock tree than the registers. The budgets count from the mean clock arrival
 at the slice's registers, at which the top's flops are clocked too.
 
-=========================== ============ ============
-slice port                  max (ns)     min (ns)
-=========================== ============ ============
-inputs, input delay         0.600        0.030
-outputs, output delay       0.600        -0.030
-=========================== ============ ============
+Every port group has the same budget: an input delay of 0.600 ns max and
+0.030 ns min, and an output delay of 0.600 ns max and -0.030 ns min. The top
+must therefore change a slice input between 30 and 600 ps after the mean
+clock, and takes a slice output that is valid from 233 ps and held until
+30 ps after it. Slack is setup at SS and hold at FF in func mode, in ps. The
+slice figures are from its sign-off run s11. The flat figures are from the
+own flat timing of the same release run, whose reports list the 20 worst
+crossings of each kind. A group that is not among them is given as the 20th
+slack, which bounds it.
+
+========================== === ========================== ============= ===================
+group                      dir what the top must deliver  slice, s11    flat
+========================== === ========================== ============= ===================
+``lka_``                   in  change from 30 to 600 ps   +70.1 / +13.6 >= +70.8 / >= +62.9
+``lkb_``                   in  change from 30 to 600 ps   +80.3 / +11.9 >= +70.8 / >= +62.9
+``fl_``                    in  change from 30 to 600 ps   +14.6 / +19.6 >= +70.8 / +58.4
+``iv_``                    in  change from 30 to 600 ps   +7.9 / +31.2  >= +70.8 / +61.9
+``rst_n``                  in  change from 30 to 600 ps   +96.2 / +22.8 >= +70.8 / >= +62.9
+``scan_in``                in  change from 30 to 600 ps   +89.3 / +25.2 >= +70.8 / +45.9
+``rs_``                    out capture within 600 ps      +25.1 / +24.2 +44.6 / >= +62.9
+``st_``                    out capture within 600 ps      +27.0 / +32.8 >= +70.8 / +62.6
+``scan_out``               out capture within 600 ps      +28.2 / +23.5 +69.5 / >= +62.9
+``scan_en``, ``test_mode`` in  the tester's settling rule not timed     not timed
+========================== === ========================== ============= ===================
+
+The worst flat crossings are the responses of ``u_slice7`` into the RX
+response FIFO (``rs_pa[39]``), the fill unit into ``u_slice7``'s fill
+register, the walk descriptor into ``u_slice7``, and ``st_walk_done`` into
+``u_inv.walk_done_seen[2]``. For an output, "capture within 600 ps" includes
+the top's wire, its setup and the 25 ps setup uncertainty, and the top's
+hold requirement is -30 ps. ``scan_en`` and ``test_mode`` are held constant
+in both sign-off modes, so neither level times them. The layout flow gives
+their paths 12 core cycles, which the rule for the tester in the interface
+specification (section "Scan test") covers.
 
 That leaves a slice 0.233 ns from its pin to its first flop and from its last
 flop to its pin, and the top 0.600 ns less its own clock-to-output and setup
