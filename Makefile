@@ -6,16 +6,19 @@ all: handoff
 
 include tools/slice.mk
 include tools/top.mk
+include tools/handoff.mk
 include tools/checks.mk
 include tools/eqcheck.mk
 include model/model.mk
 include tests/formal/formal.mk
 
 # HAND-OFF VIEWS
-# The top reads the slice's views by path, so the slice is finished first.
+# The top reads the slice's views by path, so the slice is finished first. The folders under
+# build/handoff/ are made from both finished levels (tools/handoff.mk).
 handoff:
 	$(MAKE) slice-handoff
 	$(MAKE) top-gds
+	$(MAKE) handoff-views
 
 # SIGN-OFF
 # One whole run at a time, slice first, then the project's own checks.

@@ -99,7 +99,8 @@ sign-off.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: sign-off function checks of both levels, both flows with equivalence of the placed slice, early sign-off of both levels, and the project's floorplan, scan, reset and walk-order checks; ends with `N passed, N failed` |
-| `make handoff` | both levels to GDS with the slice's LEF and Liberty views |
+| `make handoff` | both levels to GDS with the slice's LEF and Liberty views, then the hand-off folders `build/handoff/vdtlb_slice/` and `build/handoff/vdtlb_top/` (GDS, LEF, SS/TT/FF Liberty, netlist, SPEF, func and shift SDC, database and DEF; [flow/top/README.rst](flow/top/README.rst#hand-off-views)) |
+| `make handoff-check handoff-check-fault` | the hand-off LEF read into a fresh floorplan, and the top's Liberty timed in a wrapper against the top's own timing, each with a broken copy that must fail |
 | `make signoff` | `make handoff`, then a whole sign-off run of each level and the project's own checks |
 | `make flat-timing clock-tree slvt-share scan-flush` | the project's own measurements on the routed levels |
 | `make order-check xcheck` | the walk-order check at the slice pins and the four-state reset check, each with a `-fault` case |
