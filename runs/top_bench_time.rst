@@ -1,0 +1,120 @@
+Top bench run time
+==================
+
+The top bench's twelve runs took 34.8 s at the last sign-off, against the
+sign-off tool's 40 s for all of them. We measured where the time goes and
+cut what the bench could cut without dropping a case, check or stimulus.
+Only ``tb/top/vdtlb_top_tb.sv`` changed; the model package, the RTL and the
+plusargs did not.
+
+Where the time goes
+-------------------
+
+A profile of the bench binary (``perf record`` on ``+test=hold`` and
+``+test=pages``, ``valgrind --tool=callgrind`` on ``+test=reset_fab``) puts
+78 to 83% of the time in the eight slices' own code. Each slice is evaluated
+once per core cycle, whatever it is doing. The bench's processes, scoreboard
+and associative arrays take under 5%, and ``$display`` and tracing nothing
+worth measuring. The fabric clock's edges add about 8% per core cycle. We
+measured that with a build whose fabric clock ran ten times slower. So a
+run's time is its number of core cycles, at about 130 us each.
+
+We counted each test's cycles by task, using a temporary instrumented copy of
+the bench. Cycles in which neither the core nor the AHB port had anything to
+do add up to about 3,000 over all twelve runs. The rest is traffic limited by
+the design:
+
+- 75,000 cycles are register reads with the core otherwise idle. Each read is
+  a four-phase clock-crossing handshake of about 20 core cycles, and
+  ``check_registers`` reads all 33 registers and addresses after every reset
+  and phase. That is 35,000 of the 40,000 cycles in ``reset_handshake``.
+- The fill port takes one fill per 3 cycles. A slice takes one fill about
+  every 7 cycles. The bank sweep in ``pages`` sends 12,288 fills, so it needs
+  at least 37,000 of its 48,000 cycles.
+- Walks take at least 256 cycles each, and up to 800 under full load. They
+  are 13,400 cycles of ``hold`` and 18,000 of ``race``.
+
+What we changed
+---------------
+
+- **Range edges (hold).** Each range's fills are now sent round-robin over
+  the slices. Each slice's own fills keep their order. Before, edge_pages
+  listed a slice's fills together, so they went at that slice's pace of about
+  7 cycles a fill instead of the port's 3. The slice models still predict
+  every response, since only the order between slices changed. hold went
+  from 51,393 to 39,342 cycles.
+- **Directed lookups that do not depend on one another.** These are
+  ``post_hit``/``post_miss``, then one ``expect_settle``. Before, each lookup
+  waited for its own round trip. This applies to race (refill hits, removed
+  misses, far slice), fill beside and ahead of a walk, large pages, nested
+  pages, permissions, other address spaces, mask routing and mask capacity.
+  The expected values and messages are unchanged.
+- **The end-of-test register check.** It is skipped when the test's own last
+  check read the same quiet state, with no accepted lookup, fill,
+  invalidation, completion, reset or register write since then. A counter,
+  ``activity``, tracks these. This drops one repeat read of an unchanged
+  state in workload, hold, pages, registers, reset_fab and reset_both.
+- **Held response.** The window in which no completion may come is now 1,100
+  cycles, down from 1,500. That is still longer than the 1,024-cycle bound
+  for a walk at full load.
+- **Watchdog.** Each test has its own limit, about twice its cycles, for
+  example 25,000 for workload (was 60,000) and 80,000 for hold (was
+  120,000). A run that hangs under a mutant now stops sooner. This does not
+  change the time of a passing run.
+
+Results
+-------
+
+Core cycles come from the ``SIGNOFF clock clk_core`` line of each run's log
+and are exact. Seconds are Verilator's ``cpu`` figure. "so -j 4" is
+``signoff run signoff/vdtlb_top.toml --only design,bench --out build/so_bench
+-j 4``, before the change (kept as ``build/so_bench_before``) and after it.
+"serial" is the least of three back-to-back serial runs of each binary on the
+same machine, with the tool's command line, before and after in one session.
+
+================================= ========= ========= ======== ======== ======== ========
+run                               cycles    cycles    so -j 4  so -j 4  serial   serial
+                                  before    after     before   after    before   after
+================================= ========= ========= ======== ======== ======== ========
+workload, seed 1                  11,155    10,491    1.84     1.12     1.19     1.15
+race, seed 2                      33,230    30,913    5.28     3.42     3.49     3.61
+hold, seed 3                      51,393    39,342    7.65     4.53     5.47     4.68
+pages, seed 4                     52,952    51,393    8.88     7.50     5.83     6.35
+registers, seed 5                 11,841    11,180    1.75     1.72     1.14     1.19
+reset_handshake, seed 6           40,224    40,224    5.96     4.13     3.87     4.24
+reset_core, seed 7                10,291    10,291    1.67     1.14     1.08     1.13
+reset_fab, seed 8                 4,470     3,806     0.64     0.60     0.49     0.41
+reset_both, seed 9                8,727     8,066     1.42     1.16     0.91     0.88
+random, seed 10                   10,721    10,721    1.70     1.28     1.18     1.17
+random, seed 11                   9,910     9,910     1.50     1.46     1.05     1.07
+reset_core, seed 12               10,482    10,482    1.54     1.19     1.16     1.08
+total                             255,396   236,819   39.82    29.24    26.86    26.96
+================================= ========= ========= ======== ======== ======== ========
+
+The seconds on this machine vary by more than the change. Runs whose cycles
+did not change (reset_handshake, random, reset_core) are 10 to 30% faster in
+the "after" sign-off run than in the "before" one. In the back-to-back serial
+runs the totals are equal within that noise. The exact gain is the 7.3% cut
+in core cycles. At the last sign-off's rate of 34.8 s for 255,396 cycles,
+that is about 32 s, not the 25 s we aimed for. The final run
+``signoff run signoff/vdtlb_top.toml --only design,bench,coverage,mutants
+--out build/so_mut -j 4`` gave ``rtl_simulation_s`` 26.7 s, which is this
+machine's rate rather than the sign-off machine's.
+
+The same final run caught 30 of 30 mutants and 20 of 20 control mutants (1
+set aside by rule), with 99.46% line and 98.85% branch coverage, as before.
+The workload figures are unchanged: peak 2,000 and sustained 1,861 per
+kcycle, latency 7 cycles and walk 806 cycles.
+
+What is left
+------------
+
+The ways to 25 s drop something, and each is a decision for the project
+rather than a bench setting:
+
+- fewer full register checks in ``reset_handshake``, 660 cycles each;
+- fewer fills in the bank sweep, 3 cycles each;
+- a run with a faster fabric clock, which would change the crossing ratio
+  that the clock check and the handshake tests use.
+
+None of them was made here.
