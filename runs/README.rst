@@ -23,6 +23,7 @@ s8    routed, sign-off   GB 16, s.e.  +37.0    0      +7.6      n/a        0    
 s9    whole sign-off     frozen       +7.9     0      +7.9      n/a        0     3,726 um2    slice_signoff.rst
 s10   whole sign-off     frozen       +7.9     0      +7.9      n/a        0     3,726 um2    top_signoff.rst
 s11   release run        frozen       +7.9     0      +7.9      n/a        0     3,726 um2    top_signoff.rst
+s12   whole sign-off     frozen       +7.9     0      +7.9      n/a        0     3,726 um2    README (this file)
 ===== ================== ============ ======== ====== ========= ========== ===== ============ ===============================
 
 "s.e." is the RTL with the fill and walk pin registers on a plain enable
@@ -53,6 +54,8 @@ r11   logic, timing      routed (s9)      +15.4    0          +1.3     346 edges
 r12   whole sign-off     routed (s9)      +15.4    0          +1.3     346 edges       0      2,940 um2            top_signoff.rst
 r13   whole sign-off     routed (s9)      +15.4    0          +1.3     346 edges       0      2,940 um2            top_signoff.rst
 r14   release run        routed (s11)     +15.4    0          +1.3     346 edges       0      2,940 um2            top_signoff.rst
+r15   sign-off, partial  routed (s11)     +41.7    0          +10.7    284 edges       0      2,879 um2            README (this file)
+r16   sign-off, partial  routed (s11)     +41.7    0          +10.7    284 edges       0      2,879 um2            README (this file)
 ===== ================== ================ ======== ========== ======== =============== ====== ==================== =====================
 
 The top's WNS at placement (t1 to t3) is the worst slice crossing against its
@@ -70,3 +73,32 @@ Synthesis
 ---------
 
 The sizing of the 1 GB entries is in gb_entries.rst.
+
+Pin plan, grid and hold margin
+------------------------------
+
+s12 is the slice's whole run after its outline and pins were written into
+its floorplan as numbers; the slice rebuilt to the same DEF and GDS. r15 and
+r16 are partial sign-off runs of the top rebuilt with the fixed pin plan,
+M7 straps every 5.4 um, a 1.8 um M8 and M9 mesh, and a 10 ps hold margin in
+the routed repair and the ECO round. r15 ran timing, clocks, power and IR
+drop. r16 ran bench, size, placement, routing, power, timing, constraints,
+exceptions and crossings after shift mode began to hold ``rst_core_n`` at 1.
+Both passed every check they ran. No whole run of the top was made on this
+layout.
+
+====================== ============ ============
+figure                 r14          r15, r16
+====================== ============ ============
+setup slack, SS        +15.4 ps     +41.7 ps
+hold slack, FF         +1.3 ps      +10.7 ps
+IR drop, VSS           1.97%        1.43%
+placed cells           21,108       20,520
+exceptions, endpoints  20, 3,554    21, 318
+====================== ============ ============
+
+The grid change was chosen with our own static analysis of the grid on the
+floorplan database, fed at the bumps with each slice at 49.1 mW, which read
+1.99% for the old grid against 1.97% at sign-off. Wider M8 and M9 straps took
+VSS from 1.99% to 1.61% at 2.0 um, and M7 straps at half the pitch from 1.99%
+to 1.79%. Together at 1.8 um they read 1.60%, and sign-off read 1.43%.

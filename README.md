@@ -10,12 +10,18 @@ to its slice. It is built in ASAP7.
 
 ![Routed top level: eight slices in two rows around the spine](doc/images/top_final.png)
 
-**Status: signed off.** `make signoff` in a clean checkout of commit
-b2e7d96 rebuilt both levels to GDS and gave SIGNOFF PASS for the slice (run
-s11) and the top (run r14), and every one of the project's own checks passed
-(82 minutes at 7 threads). Later commits change only documents. The layouts
-are identical to those of the recorded runs s10 and r13. The runs behind
-the figures are in [runs/](runs/README.rst).
+**Status: not signed off at this commit.** The last SIGNOFF PASS of both
+levels is the release run of commit b2e7d96 (slice s11, top r14). Since then
+the top has a fixed pin plan, a stronger supply mesh, a 10 ps hold margin in
+its routed repair and ECO round, and a shift-mode constraint on
+`rst_core_n`, and the slice outline and pins are fixed by numbers in its
+floorplan. The slice rebuilt to the same layout and passed a whole sign-off
+run (s12). The rebuilt top has passed only partial sign-off runs (r15:
+timing, clocks, power and IR drop; r16: bench, size, placement, routing,
+power, timing, exceptions and crossings), so its DRC, LVS, equivalence,
+gate-level, coverage and mutant checks have not been run on this layout,
+and no release run was made. Figures marked r15 or r16 come from those
+partial runs at commit 7b0cc8c. The runs are in [runs/](runs/README.rst).
 
 ## Targets
 
@@ -27,9 +33,10 @@ figures are estimates.
 | target | limit | measured | from |
 |---|---|---|---|
 | core clock, setup, slice | 833 ps | +7.9 ps | slice sign-off, whole run (s10, s11) |
-| core clock, setup, top | 833 ps | +15.4 ps | top sign-off, whole run (r13, r14) |
+| core clock, setup, top | 833 ps | +41.7 ps | top sign-off, partial run (r15, r16) |
 | core clock, setup, flat | 833 ps | +7.3 ps | own flat timing, both levels extracted |
-| hold at FF, slice / top / flat | 0 | +7.9 / +1.3 / +1.1 ps | the same three runs |
+| hold at FF, slice / top | 0 | +7.9 / +10.7 ps | slice whole run (s12), top partial run (r15, r16) |
+| hold at FF, flat | 0 | +1.1 ps on the r14 layout; not measured on the rebuilt top | own flat timing |
 | DMA ports in / out | 300 / 330 ps | met | SDC budgets, top sign-off (r13) |
 | fill and invalidation in / out | 450 / 420 ps | met | SDC budgets, top sign-off (r13) |
 | AHB-Lite in / out | 1.0 ns | met | SDC budgets, top sign-off (r13) |
@@ -37,13 +44,14 @@ figures are estimates.
 | clock skew, flat | 100 ps | 40.5 ps | own clock-tree check |
 | SLVT share, both levels | 32% | 17.73% | own SLVT count |
 | static IR drop, slice | 1% (of 3%) | 0.36% | slice sign-off (s10) |
-| static IR drop, top | 2% (of 3%) | 1.97% (VSS) at the 50 um bumps, each slice at 49.1 mW | top sign-off (r13) |
+| static IR drop, top | 2% (of 3%) | 1.43% (VSS) at the 50 um bumps, each slice at 49.1 mW | top sign-off, partial run (r15) |
 | lookup latency | 9 cycles | 7 | top bench, `+test=workload` |
 | peak throughput | 2,000 per kcycle | 2,000 | top bench, `+test=workload` |
 | sustained throughput | 1,750 per kcycle | 1,861 | top bench, `+test=workload` |
 | invalidation at full load | 1,024 cycles | 806 | top bench, `+test=workload` |
 | slice size | about 22,000 cells, 6 SRAMs | 21,924 synthesized, 25,700 placed | slice sign-off (s10) |
-| top size | about 15,000 cells | 9,282 synthesized, 21,108 placed | top sign-off (r13) |
+| top size, planned | about 15,000 cells | 9,282 synthesized | top sign-off (r16) |
+| top size, corrected | about 9,300 cells | 9,282 synthesized, 20,520 placed | top sign-off (r16); count by unit in the specification |
 | SRAMs | 48 | 48 | |
 | outline | about 2.2:1 | 683.9 x 317.5 um (2.15:1) | top floorplan |
 | slice utilization | 54% at the start | 54.0% at the floorplan, 55.0% placed, 55.4% routed | own floorplan check; slice sign-off (s10) |
@@ -77,21 +85,27 @@ Closed:
   (the reset bypass, commit c55bfa6; [runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 Open:
-- The margins are thin: top hold at FF is +1.3 ps (+1.1 ps flat), on the fill
-  port inputs, and the top's IR drop is 1.97% against its 2% share.
+- The rebuilt top has no whole sign-off run and no release run (see the
+  status above). Release 1.0 was not made.
+- Flat timing, the flat clock tree, the SLVT share and the scan flush were
+  not rerun on the rebuilt top. Flat hold was +1.1 ps on the r14 layout.
 - DRC at the top is the sign-off tool's sample of 442 of the die's 2,208
   windows; the rest of the die was not checked.
-- The slice's one surviving control mutant (#106) changes nothing that a test
-  can see, but the tool's proof of that gave up.
-- The top has 9,282 cells of its own against the planned 15,000; nothing was
-  added to reach the estimate.
-- The top bench's twelve runs take about 34 s together, close to the 40 s
-  that the sign-off allows for all of them.
+- The slice's one surviving control mutant (#106) changes no slice output.
+  Our own property checks prove this (`make formal-mutant-106`,
+  [runs/slice_mutant_106.rst](runs/slice_mutant_106.rst)), but the sign-off
+  tool's proof gives up, so it stays a survivor.
+- The top bench's twelve runs take about 27 to 32 s against the 40 s that the
+  sign-off allows; the 25 s aimed at was not reached
+  ([runs/top_bench_time.rst](runs/top_bench_time.rst)).
+- The integration notes (doc/integration.rst) are not written.
+- Paths from `rst_core_n` through the reset bypass in capture are timed in
+  neither sign-off mode ([runs/timing_exceptions.rst](runs/timing_exceptions.rst)).
 
 ## Building
 
-The RTL is SystemVerilog, built with gatesyn for synthesis, then the team's
-own Tcl stages. The tools, their versions and which one runs each step are in
+The RTL is SystemVerilog, built by synthesis and then the team's own Tcl
+stages. The tools, their versions and which one runs each step are in
 [tools/README.rst](tools/README.rst). The machine's `signoff` command is the
 project's sign-off and must be installed; only its SIGNOFF PASS is a
 sign-off.
