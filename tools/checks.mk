@@ -14,7 +14,15 @@ XCHECK_RTL := rtl/vdtlb_pkg.sv $(filter-out rtl/vdtlb_pkg.sv,$(sort $(wildcard r
 XCHECK_PATCH := tests/cases/xcheck_no_ready_reset.patch
 POPPY_SIM := poppy sim --threads 1 --build-threads 1 -nospecify --seed 1
 
-.PHONY: floorplan-check floorplan-check-fault xcheck xcheck-fault
+.PHONY: floorplan-check floorplan-check-fault xcheck xcheck-fault tools-present
+
+# INSTALLED TOOLS
+TOOLS_NEEDED := signoff gatesyn laypnr poppy eqcheck verilator openroad sta klayout
+
+tools-present:
+	@missing=0; for tool in $(TOOLS_NEEDED); do \
+	    if command -v $$tool >/dev/null; then echo "found $$tool"; else echo "missing $$tool"; missing=1; fi; \
+	done; exit $$missing
 
 # FLOORPLAN AND SCAN
 # The check reads what the layout stages left in build/slice and build/top and builds nothing itself.

@@ -6,7 +6,7 @@ EQ_SS_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_2201
 EQ_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
 EQ_THREADS ?= 4
 
-.PHONY: slice-eqcheck
+.PHONY: slice-equivalence
 
 $(EQ_BUILD)/slice/in/net.v: $(SLICE_BUILD)/2_global_place.odb flow/common/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -24,5 +24,5 @@ $(EQ_BUILD)/slice/job.yaml: $(EQ_BUILD)/slice/in/ref.v $(EQ_BUILD)/slice/in/net.
 	cp -r $(SLICE_BUILD)/stages $(EQ_BUILD)/slice/in/stages
 	python3 tools/eq_job.py vdtlb_slice clk_core $(EQ_THREADS) $(EQ_SS_LIBS) $(EQ_MACRO_LIBS) > $@
 
-slice-eqcheck: $(EQ_BUILD)/slice/job.yaml
+slice-equivalence: $(EQ_BUILD)/slice/job.yaml
 	cd $(EQ_BUILD)/slice && eqcheck --config job.yaml
