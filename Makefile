@@ -8,7 +8,7 @@ include tools/slice.mk
 include tools/top.mk
 include tools/handoff.mk
 include tools/checks.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include model/model.mk
 include tests/formal/formal.mk
 
@@ -33,7 +33,7 @@ signoff-slice:
 signoff-top:
 	signoff run signoff/vdtlb_top.toml -j $(THREADS)
 
-own-checks: floorplan-check floorplan-check-fault xcheck xcheck-fault order-check order-check-fault slice-eqcheck \
+own-checks: floorplan-check floorplan-check-fault xcheck xcheck-fault order-check order-check-fault slice-equivalence \
 	flat-timing clock-tree slvt-share measure-faults
 	$(MAKE) scan-flush SCAN_LEVEL=slice
 	$(MAKE) scan-flush SCAN_LEVEL=top

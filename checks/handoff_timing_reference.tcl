@@ -9,7 +9,7 @@
 #   arrival of that register at this corner: late for input -max and output -min, early for input -min
 #   and output -max, as the timer reads the reference. Exceptions that name cells or pins inside are
 #   left out, since the model has no inside.
-# Runs in laypnr, which reads the database.
+# Runs in the layout tool, which reads the database.
 source [file join [file dirname [info script]] handoff_common.tcl]
 
 set corner [string toupper [handoff_setting HANDOFF_CORNER]]

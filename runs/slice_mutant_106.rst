@@ -123,7 +123,7 @@ assignments above, ``take_write -> want_write``, ``fill_write_2m`` from
 ``take_write`` and ``size``, and ``fill_write_set_2m`` going only to
 ``u_state_2m``. These were read in the source. No slice-level equivalence of
 the original and the mutant was run (the sign-off tool's was tried in s11 and
-gave up), nor one under eqcheck. The ICG model stands for the cell's UDP
+gave up), nor one under the equivalence checker. The ICG model stands for the cell's UDP
 model.
 
 What was run
