@@ -21,19 +21,22 @@ handoff:
 	$(MAKE) handoff-views
 
 # SIGN-OFF
-# One whole run at a time, slice first, then the project's own checks.
+# One whole run at a time, slice first, then the project's own checks. A release run may leave
+# nothing pending.
+SIGNOFF_JOBS ?= $(THREADS)
+
 signoff: handoff
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
 	$(MAKE) own-checks
 
 signoff-slice:
-	signoff run signoff/vdtlb_slice.toml -j $(THREADS)
+	signoff run signoff/vdtlb_slice.toml --release -j $(SIGNOFF_JOBS)
 
 signoff-top:
-	signoff run signoff/vdtlb_top.toml -j $(THREADS)
+	signoff run signoff/vdtlb_top.toml --release -j $(SIGNOFF_JOBS)
 
 own-checks: floorplan-check floorplan-check-fault xcheck xcheck-fault order-check order-check-fault slice-equivalence \
-	flat-timing clock-tree slvt-share measure-faults
+	flat-timing clock-tree slvt-share measure-faults handoff-check handoff-check-fault formal-mutant-106
 	$(MAKE) scan-flush SCAN_LEVEL=slice
 	$(MAKE) scan-flush SCAN_LEVEL=top

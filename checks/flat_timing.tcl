@@ -320,6 +320,27 @@ if {[setting FLAT_STEP {}] eq "time"} {
             > $out_dir/${name}_${check}.txt
     }
     close $record
+
+    # WORST CROSSING BY SLICE PORT GROUP
+    set groups [open $out_dir/${name}_groups.txt w]
+    puts $groups [format "%-10s %12s %12s" group "setup (ps)" "hold (ps)"]
+    foreach group {lka_ lkb_ fl_ iv_ rst_n scan_in rs_ st_ scan_out} {
+        set pins [get_pins -of_objects [get_cells $slices] -filter "name =~ ${group}*"]
+        if {![llength $pins]} {
+            error "no slice pin in group $group"
+        }
+        set row [list $group]
+        foreach side {max min} {
+            set paths [find_timing_paths -path_delay $side -through $pins -group_path_count 1]
+            if {[llength $paths]} {
+                lappend row [format %.1f [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]]
+            } else {
+                lappend row "untimed"
+            }
+        }
+        puts $groups [format "%-10s %12s %12s" {*}$row]
+    }
+    close $groups
     exit
 }
 

@@ -54,8 +54,8 @@ total               9,282    3,429             3,388 flops and 41 clock gates
 The plan's figure has no breakdown on record, so where it was high cannot be
 traced unit by unit. The count shows a top made of storage with shallow
 control: flops are 36% of the cells, and the two response FIFOs, the fill
-unit and the registers hold 6,357 of the 9,282. Layout adds 11,826 cells to
-the synthesized top (21,108 placed in r14) as buffers, hold cells and the
+unit and the registers hold 6,357 of the 9,282. Layout adds 11,238 cells to
+the synthesized top (20,520 placed in r16) as buffers, hold cells and the
 clock tree. These are not part of the planned or corrected figure.
 
 Translations
@@ -467,36 +467,37 @@ enable straight from ``fl_valid`` or ``iv_start`` and sit higher in the
 clock tree than the registers. The budgets count from the mean clock arrival
 at the slice's registers, at which the top's flops are clocked too.
 
-Every port group has the same budget: an input delay of 0.600 ns max and
-0.030 ns min, and an output delay of 0.600 ns max and -0.030 ns min. The top
-must therefore change a slice input between 30 and 600 ps after the mean
-clock, and takes a slice output that is valid from 233 ps and held until
-30 ps after it. Slack is setup at SS and hold at FF in func mode, in ps. The
-slice figures are from its sign-off run s11. The flat figures are from the
-own flat timing of the same release run, whose reports list the 20 worst
-crossings of each kind. A group that is not among them is given as the 20th
-slack, which bounds it.
+Every port group has the same budget, counted from the mean clock arrival at
+the slice's registers. The top must change a slice input between 30 and
+600 ps after that arrival, and takes a slice output that is valid from 233
+ps and held until 30 ps after it. Slack is setup at SS and hold at FF in
+func mode, in ps. The slice figures are from its sign-off run s12, the worst
+endpoint slack of each group in that run's timing reports (s11 gave the same
+figures on the same layout). The flat figures are the worst path through
+any pin of the group on all eight slices, from the project's flat timing on
+the layout of the top runs r15 and r16 (``make flat-timing``).
 
-========================== === ========================== ============= ===================
-group                      dir what the top must deliver  slice, s11    flat
-========================== === ========================== ============= ===================
-``lka_``                   in  change from 30 to 600 ps   +70.1 / +13.6 >= +70.8 / >= +62.9
-``lkb_``                   in  change from 30 to 600 ps   +80.3 / +11.9 >= +70.8 / >= +62.9
-``fl_``                    in  change from 30 to 600 ps   +14.6 / +19.6 >= +70.8 / +58.4
-``iv_``                    in  change from 30 to 600 ps   +7.9 / +31.2  >= +70.8 / +61.9
-``rst_n``                  in  change from 30 to 600 ps   +96.2 / +22.8 >= +70.8 / >= +62.9
-``scan_in``                in  change from 30 to 600 ps   +89.3 / +25.2 >= +70.8 / +45.9
-``rs_``                    out capture within 600 ps      +25.1 / +24.2 +44.6 / >= +62.9
-``st_``                    out capture within 600 ps      +27.0 / +32.8 >= +70.8 / +62.6
-``scan_out``               out capture within 600 ps      +28.2 / +23.5 +69.5 / >= +62.9
-``scan_en``, ``test_mode`` in  the tester's settling rule not timed     not timed
-========================== === ========================== ============= ===================
+========================== === ================= ================= ========================== ============= ===============
+group                      dir delay max (ns)    delay min (ns)    what the top must deliver  slice, s12    flat
+========================== === ================= ================= ========================== ============= ===============
+``lka_``                   in  0.600             0.030             change from 30 to 600 ps   +70.1 / +13.6 +123.2 / +72.6
+``lkb_``                   in  0.600             0.030             change from 30 to 600 ps   +80.3 / +11.9 +135.5 / +64.1
+``fl_``                    in  0.600             0.030             change from 30 to 600 ps   +14.6 / +19.6 +136.3 / +55.4
+``iv_``                    in  0.600             0.030             change from 30 to 600 ps   +7.9 / +31.2  +133.6 / +65.3
+``rst_n``                  in  0.600             0.030             change from 30 to 600 ps   +96.2 / +22.8 +167.2 / +137.7
+``scan_in``                in  0.600             0.030             change from 30 to 600 ps   +89.3 / +25.2 +222.5 / +43.2
+``rs_``                    out 0.600             -0.030            capture within 600 ps      +25.1 / +24.2 +71.1 / +73.0
+``st_``                    out 0.600             -0.030            capture within 600 ps      +27.0 / +32.8 +149.9 / +67.3
+``scan_out``               out 0.600             -0.030            capture within 600 ps      +28.2 / +23.5 +55.1 / +117.9
+``scan_en``, ``test_mode`` in  not timed         not timed         the tester's settling rule not timed     not timed
+========================== === ================= ================= ========================== ============= ===============
 
-The worst flat crossings are the responses of ``u_slice7`` into the RX
-response FIFO (``rs_pa[39]``), the fill unit into ``u_slice7``'s fill
-register, the walk descriptor into ``u_slice7``, and ``st_walk_done`` into
-``u_inv.walk_done_seen[2]``. For an output, "capture within 600 ps" includes
-the top's wire, its setup and the 25 ps setup uncertainty, and the top's
+The worst flat crossings at SS are the slice scan outputs into the top's
+``scan_out`` ports (``u_slice3`` into ``scan_out[6]``, +55.1 ps) and the
+slice responses into the TX response FIFO (``u_tx_responses.out[1]``, +71.1
+ps). At FF the top's chains into the slices' ``scan_in`` (+43.2 ps) and the
+fill unit into ``fl_`` (+55.4 ps) have the least hold margin. For an output,
+"capture within 600 ps" includes the top's wire, its setup and the 25 ps setup uncertainty, and the top's
 hold requirement is -30 ps. ``scan_en`` and ``test_mode`` are held constant
 in both sign-off modes, so neither level times them. The layout flow gives
 their paths 12 core cycles, which the rule for the tester in the interface

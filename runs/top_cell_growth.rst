@@ -126,6 +126,44 @@ The fill inputs behave alike (-20.3 ps on ``u_fill.incoming[102]``). The
 remaining hold margin of the top, +3.8 ps in the flow (``u_fill.incoming[106]``
 from ``fill_perm[3]``) and +1.3 ps at sign-off, is on the fill port inputs.
 
+Rebuilt layout
+--------------
+
+The layout was rebuilt with the fixed pin plan, the 1.8 um supply mesh and a
+hold margin of 10 ps in the routed repair and the ECO round (runs r15 and
+r16, commit 7b0cc8c, and unchanged at commit 8d25627). The same command on
+that build counts 20,520 placed cells, 588 fewer than r14:
+
+========================== ========= =========
+kind                       r14       rebuilt
+========================== ========= =========
+kept as synthesized        2,679     2,759
+scan twins                 3,388     3,388
+resized by repair          3,215     3,135
+port buffers               620       623
+slice crossing repeaters   6,668     6,032
+hold buffers               1,622     1,647
+clock tree                 242       235
+scan lockup                1         1
+timing repair              2,673     2,700
+**placed cells**           21,108    20,520
+cell area (um2)            2,940.5   2,879.1
+========================== ========= =========
+
+The slice crossing repeaters are still the largest class, and they fell by
+636. With every pin at its planned place on the spine side of its column,
+the broadcast nets are shorter, and the buffers named ``load_slew`` fell
+from 4,174 to 3,771. The response return (``rs_pa`` into the port muxes)
+took 1,155 repeaters against 1,197.
+
+Hold buffers rose by 25. The 10 ps margin moved them towards the fill and
+invalidation register inputs (746 against 438), while the scan shift paths
+inside the response FIFOs took fewer (556 against 723). None sits on a
+slice crossing, so the budgets of the slice ports do not drive them. The
+fill and invalidation inputs are the class that the margin grows, because
+their capture flops are clocked about 30 ps after the mean arrival that the
+port budget counts from, as the worst path above shows.
+
 What was not checked
 --------------------
 
