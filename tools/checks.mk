@@ -268,10 +268,10 @@ FAULT_CLOCK_NET ?= clknet_leaf_10_clk_core
 
 clock-tree-fault:
 	@mkdir -p $(MEASURE_FAULTS)
-	@$(FLAT_INPUTS) CLOCK_OUT=$(MEASURE_FAULTS)/clock_clean tclsh checks/clock_tree.tcl > $(MEASURE_FAULTS)/$@_clean.log 2>&1; \
+	@$(FLAT_INPUTS) CLOCK_CORNERS=SS CLOCK_OUT=$(MEASURE_FAULTS)/clock_clean tclsh checks/clock_tree.tcl > $(MEASURE_FAULTS)/$@_clean.log 2>&1; \
 	grep '^PASS\|^FAIL\|slice tree skew' $(MEASURE_FAULTS)/$@_clean.log
 	@python3 tests/cases/scale_spef.py build/slice/vdtlb_slice.spef --net $(FAULT_CLOCK_NET) --factor 100 --out $(FAULT_CLOCK_SPEF)
-	@if $(FLAT_INPUTS) FLAT_SLICE_SPEF=$(FAULT_CLOCK_SPEF) CLOCK_OUT=$(MEASURE_FAULTS)/clock_slow_leaf tclsh checks/clock_tree.tcl \
+	@if $(FLAT_INPUTS) CLOCK_CORNERS=SS FLAT_SLICE_SPEF=$(FAULT_CLOCK_SPEF) CLOCK_OUT=$(MEASURE_FAULTS)/clock_slow_leaf tclsh checks/clock_tree.tcl \
 		> $(MEASURE_FAULTS)/$@.log 2>&1; then echo "FAIL $@: the clock check passed a slow leaf"; exit 1; fi
 	@grep '^FAIL  clk_core skew' $(MEASURE_FAULTS)/$@.log || { echo "FAIL $@: clk_core skew did not fail"; exit 1; }
 	@python3 -c 'import re, sys; read = lambda path: float(re.search(r"^FIGURE  slice tree skew (-?[0-9.]+) ps", open(path).read(), re.M).group(1)); \
