@@ -32,7 +32,8 @@ proc spread {values} {
 
 # MEASUREMENT SESSION
 if {[setting CLOCK_STEP {}] eq "measure"} {
-    set slices [load_flat_design SS]
+    set corner $::env(CLOCK_CORNER)
+    set slices [load_flat_design $corner]
     read_sdc constraints/vdtlb_top_func.sdc
     set_propagated_clock [all_clocks]
     sta::find_timing 1
@@ -65,10 +66,10 @@ if {[setting CLOCK_STEP {}] eq "measure"} {
         set times [dict values [dict get $arrivals $clock]]
         lassign [spread $times] early late
         set count [llength $times]
-        verdict [expr {$late <= $insertion_limit}] [format "%s insertion %.1f ps at %d sinks (limit %.0f)" \
-            $clock $late $count $insertion_limit]
-        verdict [expr {$late - $early <= $skew_limit}] [format "%s skew %.1f ps, from %.1f to %.1f (limit %.0f)" \
-            $clock [expr {$late - $early}] $early $late $skew_limit]
+        verdict [expr {$late <= $insertion_limit}] [format "%s insertion %.1f ps at %s, %d sinks (limit %.0f)" \
+            $clock $late $corner $count $insertion_limit]
+        verdict [expr {$late - $early <= $skew_limit}] [format "%s skew %.1f ps at %s, from %.1f to %.1f (limit %.0f)" \
+            $clock [expr {$late - $early}] $corner $early $late $skew_limit]
     }
 
     # SPLIT BY LEVEL
@@ -90,8 +91,8 @@ if {[setting CLOCK_STEP {}] eq "measure"} {
                 lappend slice_flops $time
             }
         }
-        puts [format "FIGURE  %s root %.1f ps, tree %.1f to %.1f ps" $slice $root [expr {$early - $root}] \
-            [expr {$late - $root}]]
+        puts [format "FIGURE  %s root %.1f ps, tree %.1f to %.1f ps at %s" $slice $root [expr {$early - $root}] \
+            [expr {$late - $root}] $corner]
     }
     set slice_mean [expr {[tcl::mathop::+ {*}$slice_flops] / [llength $slice_flops]}]
     lassign [spread $roots] root_early root_late
@@ -99,15 +100,15 @@ if {[setting CLOCK_STEP {}] eq "measure"} {
     lassign [spread $top_flops] top_early top_late
 
     proc budget_line {text value budget} {
-        puts [format "FIGURE  %s %.1f ps (budget %.0f, %s)" $text $value $budget \
+        puts [format "FIGURE  %s %.1f ps at %s (budget %.0f, %s)" $text $value $::corner $budget \
             [expr {$value <= $budget ? "within" : "over"}]]
     }
     budget_line "slice tree insertion" $slice_insertion $slice_insertion_budget
     budget_line "slice tree skew" $slice_skew $slice_skew_budget
     budget_line "top insertion to the slice pins" $root_late $top_insertion_budget
     budget_line "top skew across the slice pins" [expr {$root_late - $root_early}] $top_skew_budget
-    puts [format "FIGURE  top flops from %.1f to %.1f ps against a slice mean flop arrival of %.1f ps" \
-        $top_early $top_late $slice_mean]
+    puts [format "FIGURE  top flops from %.1f to %.1f ps against a slice mean flop arrival of %.1f ps at %s" \
+        $top_early $top_late $slice_mean $corner]
 
     exit [expr {$failures > 0}]
 }
@@ -123,21 +124,25 @@ if {"top" in $estimated_levels} {
     puts "ESTIMATE  the top clock nets are unbuffered until its tree is built, so the flat figures show no tree"
 }
 
+# One session a corner, since with both loaded the fast corner would take slow clock latencies.
 set ::env(CLOCK_STEP) measure
 set ::env(CLOCK_OUT) $out_dir
-set log $out_dir/measure.log
-set status [catch {exec sta -no_init -no_splash -threads $threads -exit $script_file > $log 2>@1}]
-set source [open $log]
-set lines [regexp -all -inline -line {^(?:PASS|FAIL|FIGURE|sinks|parasitics|clocks).*$} [read $source]]
-close $source
-puts [join $lines \n]
-if {![llength [lsearch -all -regexp $lines {^(PASS|FAIL)  clk_core}]] || ![llength [lsearch -all -regexp $lines {^(PASS|FAIL)  clk_fab}]]} {
-    verdict 0 "the measurement session ended early, see $log"
-}
-if {$status && ![llength [lsearch -all $lines FAIL*]]} {
-    verdict 0 "the measurement session failed, see $log"
-}
-if {[llength [lsearch -all $lines FAIL*]]} {
-    incr failures
+foreach corner [setting CLOCK_CORNERS {SS FF}] {
+    set ::env(CLOCK_CORNER) $corner
+    set log $out_dir/measure_[string tolower $corner].log
+    set status [catch {exec sta -no_init -no_splash -threads $threads -exit $script_file > $log 2>@1}]
+    set source [open $log]
+    set lines [regexp -all -inline -line {^(?:PASS|FAIL|FIGURE|sinks|parasitics|clocks).*$} [read $source]]
+    close $source
+    puts [join $lines \n]
+    if {![llength [lsearch -all -regexp $lines {^(PASS|FAIL)  clk_core}]] || ![llength [lsearch -all -regexp $lines {^(PASS|FAIL)  clk_fab}]]} {
+        verdict 0 "the measurement session at $corner ended early, see $log"
+    }
+    if {$status && ![llength [lsearch -all $lines FAIL*]]} {
+        verdict 0 "the measurement session at $corner failed, see $log"
+    }
+    if {[llength [lsearch -all $lines FAIL*]]} {
+        incr failures
+    }
 }
 exit [expr {$failures > 0}]

@@ -1,0 +1,374 @@
+Valley-DTLB integration notes
+=============================
+
+Valley-DTLB is handed over as the hardened block ``vdtlb_top``, which holds
+eight instances of the hardened slice ``vdtlb_slice`` (``u_slice0`` to
+``u_slice7``), and as the slice on its own. The ports and their function are
+in the interface specification.
+
+The layout described here has passed only partial top sign-off runs. r15 ran
+timing, clocks, power and IR drop, and r16 ran bench, size, placement,
+routing, power, timing, exceptions and crossings. DRC, LVS, equivalence,
+gate-level simulation, coverage and mutants have not been run on this top
+layout, and it is not signed off. The slice passed a whole sign-off run
+(s12). Run names are those of the run records.
+
+Outline
+-------
+
+================= ======================= ============== ============ ===========================
+level             outline (um)            area (um2)     locked limit from
+================= ======================= ============== ============ ===========================
+``vdtlb_top``     683.856 x 317.520       217,138        217,140      top floorplan, r16
+``vdtlb_slice``   162.648 x 139.320       22,660.1       22,661       slice floorplan, s12
+================= ======================= ============== ============ ===========================
+
+The top floorplan places the slices in two rows of four, the south row in R0
+at y = 4.320 um and the north row mirrored (MX) at y = 173.880 um. Every
+slice's pin edge faces the spine between the rows (143.640 to 173.880 um). A centre channel
+(333.720 to 349.920 um) runs from the spine to the north edge between
+``u_slice5`` and ``u_slice6``. All of the top's own logic lies in the spine
+and in that channel.
+
+Pin plan
+--------
+
+Every top pin is placed by the floorplan from ``flow/top/pin_plan.txt``. That
+file is what the floorplan reads, and a new netlist moves no pin. The
+table below is that file. Positions are pin centres along the edge, rising
+from south to north on the west and east edges and from west to east on the
+north edge. Every pin lies on the die edge. Within each row the ports follow
+in the order given, and each bus runs from bit 0 up.
+
+============================ ===== ===== ========== ========== ====== ===== ===================================================
+interface                    edge  layer first (um) last (um)  pitch  pins  ports in order
+============================ ===== ===== ========== ========== ====== ===== ===================================================
+RX response (``rx_rsp_``)    west  M4    144.300    150.540    0.096  66    valid, ready, pa, perm, size, hit, tag
+RX request (``rx_req_``)     west  M4    150.828    158.604    0.096  82    valid, ready, va, pasid, fn, acc, tag
+TX request (``tx_req_``)     west  M4    158.892    166.668    0.096  82    valid, ready, va, pasid, fn, acc, tag
+TX response (``tx_rsp_``)    west  M4    166.956    173.196    0.096  66    valid, ready, pa, perm, size, hit, tag
+fill (``fill_``)             east  M4    147.228    159.612    0.096  130   valid, ready, va, pasid, fn, pa, perm, size, rsvd
+invalidation (``inv_``)      east  M4    159.900    169.212    0.096  98    valid, ready, op, va, range, pasid, fn, tag, rsvd
+done (``inv_done_``)         east  M4    169.500    170.268    0.096  9     valid, tag
+scan inputs                  north M5    335.292    336.732    0.096  16    ``scan_in``
+AHB-Lite inputs (``ahb_``)   north M5    337.020    341.916    0.096  52    hsel, haddr, htrans, hwrite, hsize, hwdata, hready
+clocks, resets, test         north M7    342.224    343.184    0.192  6     ``clk_fab``, ``rst_fab_n``, ``clk_core``,
+                                                                            ``rst_core_n``, ``test_mode``, ``scan_en``
+AHB-Lite outputs (``ahb_``)  north M5    343.500    346.668    0.096  34    hrdata, hreadyout, hresp
+scan outputs                 north M5    346.956    348.396    0.096  16    ``scan_out``
+============================ ===== ===== ========== ========== ====== ===== ===================================================
+
+That makes 296 pins on the west edge, 237 on the east edge and 124 on the
+north edge, 657 signal pins in all. The floorplan log of the current layout
+lists the same ranges, and the pins of the hand-off abstract lie at these
+positions and on these layers.
+
+The slice has all 384 of its signal pins on M5 along its north edge (its own
+coordinates), which faces the spine in both rows. From west to east they are
+``lka_``, ``lkb_`` and ``rs_``, then ``scan_in``, ``scan_out``,
+``clk_core``, ``rst_n``, ``scan_en`` and ``test_mode``, then ``st_``,
+``iv_`` and ``fl_``. Buses run from bit 0 up. The pins are spread from 3 um
+inside each corner at about 0.396 um and set on the nearest free M5 track
+clear of the M5 supply straps, up to 0.26 um from the planned position. The
+slice's plan is in ``flow/slice/pin_plan.txt``, and its placement rules are
+in the slice layout notes, section Pins.
+
+Layers and blockage
+-------------------
+
+=================== ===================================================== ==========================================
+level               signals                                               abstract blocks (OBS)
+=================== ===================================================== ==========================================
+``vdtlb_top``       M1 to M7 (routing on M2 to M7, clocks on M4 to M7)     M1 to M9 and the implants, whole die
+``vdtlb_slice``     M1 to M6                                              M1 to M6 and the implants, whole outline
+=================== ===================================================== ==========================================
+
+Inside the top, M7 runs north to south and is the only signal layer over a
+slice, so every east-west wire of the top runs in the spine. M8 and M9 carry
+the supply mesh only.
+
+The top's abstract blocks every layer from M1 to M9 over the whole die. The
+chip must not route over the block on any layer. The only connections
+are the signal pins on the die edge (M4 on the west and east edges, M5 and
+M7 on the north edge) and the supply pins on M9. The slice's abstract blocks
+M1 to M6 over its outline and leaves M7 and above free, which is how the top
+routes over it.
+
+Power
+-----
+
+The block has one supply domain, with ``VDD`` and ``VSS``. The grid is made
+by the top's power stage (``flow/top/2_power.tcl``):
+
+======= ======================= =========== ================ ====================================
+layer   shape                   width (um)  pitch (um)       note
+======= ======================= =========== ================ ====================================
+M1, M2  rails                   0.018       every row        spine and centre channel only
+M5      straps                  0.12        2.16
+M6      straps                  0.288       4.32
+M7      straps, north-south     0.544       5.4              stop at the core edge, reach the
+                                                             slices' M6 supply pins
+M8      mesh, east-west         1.8         10 for each net  ``VDD`` and ``VSS`` 5 um apart
+M9      mesh, north-south       1.8         10 for each net  ``VDD`` and ``VSS`` 5 um apart,
+                                                             the block's supply pins
+======= ======================= =========== ================ ====================================
+
+The abstract gives 68 M9 straps of each net as supply pins, 1.8 um wide and
+running almost the full height of the die. ``VDD`` straps are centred at
+x = 5 + 10k um and ``VSS`` straps at x = 10 + 10k um. The slice is fed
+through its M6 straps (0.288 um wide at a 5.4 um pitch), which the top's M7
+straps reach, as the slice layout notes give in section Power grid.
+
+The bumps of each rail are on a 50 um pitch. ``VDD`` bumps are centred at
+(25 + 50i, 25 + 50j) um and ``VSS`` bumps are offset by 25 um in both
+directions, at (50 + 50i, 50 + 50j) um, so that every 16 um bump lands on an
+M9 strap of its own net. The power stage places 84 ``VDD`` and 78 ``VSS``
+bumps and writes their points for sign-off to
+``signoff/vdtlb_top_bumps.toml``. The chip's bump plan must match these
+places, or the IR drop below does not hold.
+
+The static IR drop limit is 3% of the supply for each rail. The slice holds
+1% of it and the top 2%, and each level is signed off against its own share.
+The analysis runs at 0.7 V.
+
+=============== ===== ============================================ ===================== ===================== =======
+level           run   power (TT, sign-off workload)                worst drop, ``VDD``   worst drop, ``VSS``   limit
+=============== ===== ============================================ ===================== ===================== =======
+slice           s12   49.1 mW                                      0.36% (2.49 mV)       0.34% (2.37 mV)       1%
+top with slices r15   403.2 mW (393.1 mW in the slices, 10.2 mW    1.12% (7.83 mV, in    1.43% (10.0 mV, in    2%
+                      of the top's own)                            ``u_slice6``)         ``u_slice0``)
+=============== ===== ============================================ ===================== ===================== =======
+
+Both rails carry the whole 403.2 mW of r15, about 576 mA at 0.7 V. The slice's
+whole run s10 read the same 0.36%. Added up, the worst drops of the two
+levels come to 1.48% on ``VDD`` (0.36% and 1.12%) and 1.77% on ``VSS``
+(0.34% and 1.43%), within the 3%.
+
+Clocks
+------
+
+================ ==================== ==============================
+clock            period               domain
+================ ==================== ==============================
+``clk_core``     0.833 ns (1.2 GHz)   all but the AHB-Lite front end
+``clk_fab``      2.0 ns, asynchronous AHB-Lite front end
+================ ==================== ==============================
+
+Both clocks enter on M7 at the north edge, over the centre channel. The clock trees inside the
+block were measured flat, with both levels extracted, by the own clock-tree
+check on the current layout, one corner at a time.
+
+============ ====== =================================================================================
+clock        corner insertion and skew (limits 590 and 100 ps)
+============ ====== =================================================================================
+``clk_core`` SS     377.4 ps at 37,803 sinks, skew 34.0 ps (343.4 to 377.4 ps)
+``clk_core`` FF     248.5 ps at 37,803 sinks, skew 21.1 ps (227.4 to 248.5 ps)
+``clk_fab``  SS     148.9 ps at 97 sinks, skew 7.5 ps (141.4 to 148.9 ps)
+``clk_fab``  FF     87.8 ps at 97 sinks, skew 5.2 ps (82.5 to 87.8 ps)
+============ ====== =================================================================================
+
+Of the ``clk_core`` insertion at SS, the top's tree takes 188.7 ps to the
+slice clock pins with 3.7 ps of skew across them, and the slice tree adds up
+to 188.0 ps with 28.5 ps of skew. At FF these are 135.8, 6.5, 113.2 and 12.4
+ps (same check).
+
+Every port budget counts from the mean clock arrival at the block's port
+registers, and the DMA engines, the host interface unit and the AHB-Lite
+master must clock their own registers at that arrival, as seen from the
+block's clock pin. Sign-off r15 gives:
+
+================ ========== ========== ========== ===================================
+clock            SS         TT         FF         port registers, largest offset from the mean
+================ ========== ========== ========== ===================================
+``clk_core``     342.2 ps   265.9 ps   225.1 ps   697 registers, 16.8 ps at SS
+``clk_fab``      139.3 ps   101.4 ps   81.6 ps    80 registers, 1.9 ps at SS
+================ ========== ========== ========== ===================================
+
+Port timing
+-----------
+
+The budgets are those of the block's constraints (``constraints/vdtlb_top.sdc``),
+in func mode. Each delay counts from the mean register arrival above. An
+input delay is the time that the sender takes from that arrival to the
+block's pin, and an output delay is the time that the receiver needs from
+the pin to the next arrival. The minimum delays of 0 let an input change
+from the arrival on and ask no hold of the receiver beyond it.
+
+Sign-off's slack item gives the worst path of the block and the worst
+output. In r15 these are setup +41.7 ps at SS, inside the block
+(``u_tx_buffer`` to ``u_dispatch``), hold +10.7 ps at FF, also inside,
+output setup +83.7 ps at SS (``scan_out[6]``) and output hold +68.1 ps at
+FF (``inv_done_tag[0]``). The slack of each port group below comes from the
+endpoint list of the same r15 timing reports, setup at SS and hold at FF.
+An output figure is exact. An input figure is the worst endpoint whose
+worst path starts at that group. A path from the group that is not the
+worst at its endpoint is not listed, and it has at least the block's worst
+slack.
+
+=========================== ======== ============= ============= ================= =================
+group                       clock    input max/min output max/   input slack,      output slack,
+                                     (ps)          min (ps)      setup / hold (ps) setup / hold (ps)
+=========================== ======== ============= ============= ================= =================
+RX request                  clk_core 300 / 0       330 / 0       +116.8 / +31.6    +119.3 / +153.8
+RX response                 clk_core 300 / 0       330 / 0       +63.5 / +35.6     +104.1 / +131.3
+TX request                  clk_core 300 / 0       330 / 0       +125.3 / +22.4    +132.3 / +150.4
+TX response                 clk_core 300 / 0       330 / 0       +53.8 / +26.1     +96.1 / +107.0
+fill                        clk_core 450 / 0       420 / 0       +42.7 / +34.2     +120.9 / +107.7
+invalidation                clk_core 450 / 0       420 / 0       +57.9 / +28.7     +166.0 / +91.8
+done (``inv_done_``)        clk_core               420 / 0                         +106.7 / +68.1
+AHB-Lite, ``rst_fab_n``     clk_fab  1000 / 0      1000 / 0      +574.5 / +18.6    +614.0 / +98.9
+``scan_in``, ``scan_out``   clk_core 300 / 0       300 / 0       +97.1 / +55.8     +83.7 / +140.2
+=========================== ======== ============= ============= ================= =================
+
+The request ``ready`` outputs count with their request group, and
+``*_rsp_ready`` with its response group. ``rst_fab_n`` alone reads +786.9 /
++32.8 ps.
+
+``rst_core_n`` is asynchronous. Its input delay is 0 on the clock edge, and
+it is bounded to one core cycle (833 ps, clock latency ignored) into the
+first synchronizer stage and the test bypass, with no hold check. r15 reads
++697.6 ps against that bound. In shift mode the same budgets apply with both
+clocks at 10 ns, and r15 reads setup +1,294.9 ps at SS and hold +10.7 ps at
+FF. ``scan_en`` and ``test_mode`` are held
+constant in both sign-off modes and are not timed. They follow the tester's
+rule in the interface specification, section Scan test. The slice's own
+port budgets are in the specification, section Timing budgets.
+
+Reset
+-----
+
+Each domain has its own active-low reset, taken through a two-stage
+synchronizer. The minimum lengths are those of the specification, section
+Resets. ``rst_core_n`` may be asserted and released at any time
+relative to ``clk_core``. ``test_mode`` at 1 bypasses both synchronizers.
+
+============== ============================= =======================================================
+reset          minimum                       what a reset of this domain alone does
+============== ============================= =======================================================
+``rst_core_n`` 16 ``clk_core`` cycles        Clears every core flop of the top and the slices,
+               (13.3 ns)                     cached translations included. The DMA, fill and
+                                             invalidation ports drop ready within 3 cycles and stay
+                                             at 0, a response not yet taken is lost, and an
+                                             invalidation in progress gets no completion. An AHB
+                                             access in progress ends with ERROR.
+``rst_fab_n``  16 ``clk_fab`` cycles         Resets the AHB-Lite front end. The core and the DMA,
+               (32 ns)                       fill and invalidation ports keep working. A register
+                                             write in flight may or may not land.
+============== ============================= =======================================================
+
+``rst_fab_n`` is the AHB-Lite bus reset and must be asserted together with
+the master's. It is released on a rising edge of ``clk_fab``, as the bus
+requires, and is timed as a bus input with the AHB-Lite budget. The
+specification, section Resets, and the interface specification, section
+Requests that meet, give the cycle-level behaviour around a reset.
+
+Scan
+----
+
+The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
+Chain k runs through a share of the top's flops and then through chain
+k mod 2 of ``u_slice(k/2)``. Every scan flop inverts, so a chain of odd
+length inverts overall. Lengths are those of the scan flush check on the
+current netlist, which shifted 2,878 cycles at 10 ns and compared 512 bits
+on each chain with none wrong (PASS). The split comes from the top's scan
+chain report of its layout.
+
+===================== ========== ============ ======== ==========
+chains                top flops  slice flops  length   inverts
+===================== ========== ============ ======== ==========
+0, 2, 4, 6            211        2,154        2,365    yes
+1, 3, 5, 7, 8 to 15   212        2,154        2,366    no
+===================== ========== ============ ======== ==========
+
+Chain 13 starts with the 97 ``clk_fab`` flops, followed by the lockup latch
+``scan_lockup_13``. The latch is clocked by the ungated ``clk_fab`` and is
+transparent while it is low. It holds the last fabric bit for half a shift
+cycle before the chain goes on through ``clk_core`` flops. No other
+chain passes between the clocks.
+
+In shift both clocks run at 10 ns (100 MHz), and ``scan_en`` and
+``test_mode`` are held at 1. ``rst_core_n`` must be held high while the
+chains shift, because in test mode it reaches the core flops directly. Each
+change of ``scan_en`` or ``test_mode``, and of ``rst_core_n`` in capture,
+must follow the rule of the interface specification, section Scan test.
+
+Hand-off views
+--------------
+
+``make handoff`` builds both levels through to GDS and then fills
+``build/handoff/vdtlb_slice/`` and ``build/handoff/vdtlb_top/``. Each folder
+holds the same files under the level's name:
+
+======================================== ===============================================================
+file (``LEVEL`` is the level's name)     contents
+======================================== ===============================================================
+``LEVEL.gds``                            layout. The top's GDS contains the slice layout. The SRAMs
+                                         stay empty cells, since the kit has no layout for them.
+``LEVEL.lef``                            abstract, with the pins and obstructions given above
+``LEVEL_ss.lib``, ``_tt``, ``_ff``       timing views at SS, TT and FF
+``LEVEL.v``                              final netlist
+``LEVEL.spef``                           extracted parasitics
+``LEVEL_func.sdc``, ``LEVEL_shift.sdc``  constraints of each mode, written from the final database
+``LEVEL.odb``, ``LEVEL.def``             final database and DEF
+``MANIFEST.sha256``                      checksum of every file, and the target of each link
+======================================== ===============================================================
+
+Files that a level's flow already makes are relative links into its build,
+so nothing is built twice. The top's abstract and timing views and the SDC
+files of both levels are written by the hand-off step. Each step runs at 2
+threads and is stamped by the content of its inputs, and its log is kept in
+``build/handoff/logs/``.
+
+Each timing view is written with one corner loaded, that corner's cell
+libraries and, for the top, the slice view of the same corner. With several
+corners loaded the fast view would take the slow clock-to-output. The views are written from a copy of the constraints
+without ``set_driving_cell``, which the model would otherwise count into
+every arc. The chip's own driver applies. The top reads its SPEF before
+its constraints, so its budgets count from the extracted tree. The view's
+setup and hold arcs hold the block's 5% on-chip variation and its
+clock-to-output arcs hold none. The chip's derate must therefore apply to
+the block's outputs.
+
+The SDC of each mode is written from the final database. Every port budget
+there names its reference register (``-reference_pin``), and the file reads
+without the sign-off tool's own procedures. Its ``set_driving_cell`` lines name no
+library and serve every corner.
+
+``make handoff-check`` reads the views as a user would:
+
+- The abstract check reads the technology LEF and the level's abstract
+  alone, places the level in a fresh floorplan around a wrapper made from
+  the netlist's ports, and compares the abstract with the final DEF and
+  netlist. It checks the outline, that every signal pin is present with its
+  direction, on the DEF's layer and over the DEF's pin centre, that there is
+  no extra pin, that every wrapper net connects, and the supplies and
+  obstructions.
+- The timing check times the top's final database with its SPEF, the slice
+  views and the func constraints at SS and FF, and writes the worst setup
+  and hold slack of every port. It times a wrapper around the top's view
+  under the same budgets moved onto the clock edge, and compares the two.
+  The worst figures must agree within 5 ps, and no port may read more than
+  10 ps better in the view.
+
+``make handoff-check-fault`` shows each check failing on a broken copy. An
+abstract without ``rx_req_va[3]`` must fail "pins present", one with that
+pin moved to M3 must fail "pin layers", and views whose clock-to-output arcs
+of ``rx_rsp_valid`` are scaled by 0.8 must fail the comparison.
+
+In the last run of the checks on the current views (logs in
+``build/checks/handoff/``), both checks passed and each fault case failed on
+the item it must. The worst figures of view and block agree within 2.5 ps
+(FF input hold). ``rst_fab_n`` reads 314.6 ps worse in the view than on the
+block at SS. The view is pessimistic there, and the cause is not found.
+``scan_en``, ``test_mode``, ``rst_core_n`` and ``scan_in`` cannot be timed
+alike by any model, and the check lists them apart.
+
+Estimates
+---------
+
+The SRAM macros have typical timing views only. The slice's constraints give
+their delays a 10% derate, and every path through them is an estimate. The
+SRAM power, 3.5 mW for each 256x128 and 3.0 mW for each 64x256, is the
+specification's estimate and not a characterized figure. The power of every
+slice, and therefore the block's power and the IR drop of both levels, are
+estimates too.
