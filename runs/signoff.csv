@@ -24,7 +24,7 @@ vdtlb_top,exceptions,21
 vdtlb_top,hold_slack_ns,0.010746
 vdtlb_top,max_delays_ns,12.433
 vdtlb_top,period_ns,0.833
-vdtlb_top,power_mw,403.236
+vdtlb_top,power_mw,403.248
 vdtlb_top,setup_slack_ns,0.041745
 vdtlb_top,synth_cells,9282
 vdtlb_top,timed_endpoints,19204
