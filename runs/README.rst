@@ -24,6 +24,7 @@ s9    whole sign-off     frozen       +7.9     0      +7.9      n/a        0    
 s10   whole sign-off     frozen       +7.9     0      +7.9      n/a        0     3,726 um2    top_signoff.rst
 s11   release run        frozen       +7.9     0      +7.9      n/a        0     3,726 um2    top_signoff.rst
 s12   whole sign-off     frozen       +7.9     0      +7.9      n/a        0     3,726 um2    README (this file)
+s13   release run        frozen       +7.9     0      +7.9      n/a        0     3,726 um2    release_1_0.rst
 ===== ================== ============ ======== ====== ========= ========== ===== ============ ===============================
 
 "s.e." is the RTL with the fill and walk pin registers on a plain enable
@@ -56,6 +57,8 @@ r13   whole sign-off     routed (s9)      +15.4    0          +1.3     346 edges
 r14   release run        routed (s11)     +15.4    0          +1.3     346 edges       0      2,940 um2            top_signoff.rst
 r15   sign-off, partial  routed (s11)     +41.7    0          +10.7    284 edges       0      2,879 um2            README (this file)
 r16   sign-off, partial  routed (s11)     +41.7    0          +10.7    284 edges       0      2,879 um2            README (this file)
+r17   whole sign-off     routed (s12)     +41.7    0          +10.7    284 edges       0      2,879 um2            release_1_0.rst
+r18   release run        routed (s13)     +41.7    0          +10.7    284 edges       0      2,879 um2            release_1_0.rst
 ===== ================== ================ ======== ========== ======== =============== ====== ==================== =====================
 
 The top's WNS at placement (t1 to t3) is the worst slice crossing against its
@@ -84,8 +87,13 @@ M7 straps every 5.4 um, a 1.8 um M8 and M9 mesh, and a 10 ps hold margin in
 the routed repair and the ECO round. r15 ran timing, clocks, power and IR
 drop. r16 ran bench, size, placement, routing, power, timing, constraints,
 exceptions and crossings after shift mode began to hold ``rst_core_n`` at 1.
-Both passed every check they ran. No whole run of the top was made on this
-layout.
+r15 passed every check it ran. In r16 crossings first failed on the
+configuration's shift-mode entry for ``rst_core_n`` ("matches no crossing
+that an earlier entry has not taken"), once shift mode held the reset at 1.
+With that entry taken out, crossings passed in a run of its own, and every
+other check of r16 passed. r17
+is the first whole run of the top on this layout, and s13 and r18 are the
+release run of commit 0bd433e (release_1_0.rst).
 
 ====================== ============ ============
 figure                 r14          r15, r16

@@ -10,18 +10,13 @@ to its slice. It is built in ASAP7.
 
 ![Routed top level: eight slices in two rows around the spine](doc/images/top_final.png)
 
-**Status: not signed off at this commit.** The last SIGNOFF PASS of both
-levels is the release run of commit b2e7d96 (slice s11, top r14). Since then
-the top has a fixed pin plan, a stronger supply mesh, a 10 ps hold margin in
-its routed repair and ECO round, and a shift-mode constraint on
-`rst_core_n`, and the slice outline and pins are fixed by numbers in its
-floorplan. The slice rebuilt to the same layout and passed a whole sign-off
-run (s12). The rebuilt top has passed only partial sign-off runs (r15:
-timing, clocks, power and IR drop; r16: bench, size, placement, routing,
-power, timing, exceptions and crossings), so its DRC, LVS, equivalence,
-gate-level, coverage and mutant checks have not been run on this layout,
-and no release run was made. Figures marked r15 or r16 come from those
-partial runs at commit 7b0cc8c. The runs are in [runs/](runs/README.rst).
+**Release 1.0, signed off.** The release run of commit 0bd433e gave SIGNOFF
+PASS at both levels with `signoff run --release` (slice s13, top r18), and
+every own check passed with each fault case failing. It was `make signoff`
+in a clean checkout, which rebuilt both levels to the same DEFs as the
+build of the whole top run r17. The figures below come from that run unless
+the last column says otherwise. The runs are in [runs/](runs/README.rst),
+and the release in [runs/release_1_0.rst](runs/release_1_0.rst).
 
 ## Targets
 
@@ -32,52 +27,71 @@ figures are estimates.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, setup, slice | 833 ps | +7.9 ps | slice sign-off, whole run (s10, s11) |
-| core clock, setup, top | 833 ps | +41.7 ps | top sign-off, partial run (r15, r16) |
-| core clock, setup, flat | 833 ps | +7.3 ps | own flat timing, both levels extracted |
-| hold at FF, slice / top | 0 | +7.9 / +10.7 ps | slice whole run (s12), top partial run (r15, r16) |
-| hold at FF, flat | 0 | +1.1 ps on the r14 layout; not measured on the rebuilt top | own flat timing |
-| DMA ports in / out | 300 / 330 ps | met | SDC budgets, top sign-off (r13) |
-| fill and invalidation in / out | 450 / 420 ps | met | SDC budgets, top sign-off (r13) |
-| AHB-Lite in / out | 1.0 ns | met | SDC budgets, top sign-off (r13) |
-| clock insertion, flat | 590 ps | 394.1 ps | own clock-tree check |
-| clock skew, flat | 100 ps | 40.5 ps | own clock-tree check |
-| SLVT share, both levels | 32% | 17.73% | own SLVT count |
-| static IR drop, slice | 1% (of 3%) | 0.36% | slice sign-off (s10) |
-| static IR drop, top | 2% (of 3%) | 1.43% (VSS) at the 50 um bumps, each slice at 49.1 mW | top sign-off, partial run (r15) |
-| lookup latency | 9 cycles | 7 | top bench, `+test=workload` |
-| peak throughput | 2,000 per kcycle | 2,000 | top bench, `+test=workload` |
-| sustained throughput | 1,750 per kcycle | 1,861 | top bench, `+test=workload` |
-| invalidation at full load | 1,024 cycles | 806 | top bench, `+test=workload` |
-| slice size | about 22,000 cells, 6 SRAMs | 21,924 synthesized, 25,700 placed | slice sign-off (s10) |
-| top size, planned | about 15,000 cells | 9,282 synthesized | top sign-off (r16) |
-| top size, corrected | about 9,300 cells | 9,282 synthesized, 20,520 placed | top sign-off (r16); count by unit in the specification |
+| core clock, setup, slice | 833 ps | +7.9 ps | slice sign-off (s13) |
+| core clock, setup, top | 833 ps | +41.7 ps | top sign-off (r18) |
+| core clock, setup, flat | 833 ps | +33.8 ps | own flat timing, both levels extracted |
+| hold at FF, slice / top | 0 | +7.9 / +10.7 ps | slice sign-off (s13), top sign-off (r18) |
+| hold at FF, flat | 0 | +8.2 ps | own flat timing |
+| DMA ports in / out | 300 / 330 ps | met: in +53.8 / +22.4 ps, out +96.1 / +107.0 ps (setup / hold) | SDC budgets, top sign-off (r18) |
+| fill and invalidation in / out | 450 / 420 ps | met: in +42.7 / +28.7 ps, out +106.7 / +68.1 ps | SDC budgets, top sign-off (r18) |
+| AHB-Lite in / out | 1.0 ns | met: in +574.5 / +18.6 ps, out +614.0 / +98.9 ps | SDC budgets, top sign-off (r18) |
+| clock insertion, flat | 590 ps | 377.4 ps at SS, 248.5 ps at FF | own clock-tree check |
+| clock skew, flat | 100 ps | 34.0 ps at SS, 21.1 ps at FF | own clock-tree check |
+| SLVT share, both levels | 32% | 17.16% | own SLVT count |
+| static IR drop, slice | 1% (of 3%) | 0.36% | slice sign-off (s13) |
+| static IR drop, top | 2% (of 3%) | 1.43% (VSS), 1.12% (VDD), at the 50 um bumps, each slice at 49.1 mW | top sign-off (r18) |
+| lookup latency | 9 cycles | 7 | top bench, `+test=workload` (r18) |
+| peak throughput | 2,000 per kcycle | 2,000 | top bench, `+test=workload` (r18) |
+| sustained throughput | 1,750 per kcycle | 1,861 | top bench, `+test=workload` (r18) |
+| invalidation at full load | 1,024 cycles | 806 | top bench, `+test=workload` (r18) |
+| slice size | about 22,000 cells, 6 SRAMs | 21,924 synthesized, 25,700 placed | slice sign-off (s13) |
+| top size, planned | about 15,000 cells | 9,282 synthesized | top sign-off (r18) |
+| top size, corrected | about 9,300 cells | 9,282 synthesized, 20,520 placed | top sign-off (r18); count by unit in the specification |
 | SRAMs | 48 | 48 | |
-| outline | about 2.2:1 | 683.9 x 317.5 um (2.15:1) | top floorplan |
-| slice utilization | 54% at the start | 54.0% at the floorplan, 55.0% placed, 55.4% routed | own floorplan check; slice sign-off (s10) |
+| outline, top | 217,140 um2, about 2.2:1 | 683.856 x 317.520 um, 217,138 um2 (2.15:1) | top sign-off (r18) |
+| outline, slice | 22,661 um2 | 162.648 x 139.320 um, 22,660 um2 | slice sign-off (s13) |
+| slice utilization | 54% at the start | 54.0% at the floorplan, 55.0% placed, 55.4% routed | own floorplan check; slice sign-off (s13) |
 
 `GB_ENTRIES` is 16, which brings the slice nearest its planned size
-([runs/gb_entries.rst](runs/gb_entries.rst)).
+([runs/gb_entries.rst](runs/gb_entries.rst)). The top's planned size was
+corrected from 15,000 to about 9,300 cells after synthesis, because the
+plan's figure had no breakdown and the top holds mostly storage with
+shallow control; the specification gives the count by unit. The port
+figures are the worst slack of each interface in the release run's timing
+reports, as listed in the integration notes (section Port timing).
 
 ## What is closed and what is open
 
 Closed:
-- The slice: a whole sign-off run with SIGNOFF PASS (bench, 100% line and
-  branch coverage, 30 of 30 and 19 of 20 mutants, gate-level simulation,
+- Both levels: a release run (`make signoff` in a clean checkout, `signoff
+  run --release`) with SIGNOFF PASS. The slice: bench, 100% line and branch
+  coverage, 30 of 30 and 19 of 20 mutants, gate-level simulation,
   equivalence with the synthesized netlist and with the RTL, crossings,
   timing at every corner and mode, placement, routing, grid, power, IR drop,
-  DRC and LVS).
-- The top: a whole sign-off run with SIGNOFF PASS (bench, coverage of 99.5%
-  of lines and 98.8% of branches, 30 of 30 and 20 of 20 mutants, gate-level
+  DRC on the sampled windows and LVS. The top: bench, coverage of 99.5% of
+  lines and 98.8% of branches, 30 of 30 and 20 of 20 mutants, gate-level
   simulation, equivalence, crossings, timing, placement, routing, grid,
   power and IR drop with the slices' own power, DRC on the sampled windows,
-  LVS, the levels check against the slice's run, and the workload goals).
-- The project's own checks: flat timing, flat clock insertion and skew, SLVT
-  share, scan flush through all 18 chains, the floorplan and scan targets,
-  a four-state simulation in which no control output is unknown after
-  reset, and the order of walk starts and fills at every slice's pins.
-  Each is seen to fail on a broken input. The placed slice is proved equal
-  to its RTL.
+  LVS, the levels check against the slice's run, and the workload goals.
+- The frozen outline (both levels' `die_area_um2` goals), the slice outline
+  and pins written into its floorplan as numbers, and the top's pin plan
+  (`flow/top/pin_plan.txt`), each held by the floorplan check with a fault
+  case.
+- Hold margin: +10.7 ps at the top and +7.9 ps in the slice in sign-off,
+  +8.2 ps flat, against an aim of +5 ps. IR drop at the top: 1.43%, against
+  an aim of 1.8%.
+- The project's own checks: flat timing with the worst crossing of each
+  slice port group, flat clock insertion and skew at SS and FF, SLVT share,
+  scan flush through all 18 chains, the floorplan and scan targets, a
+  four-state simulation in which no control output is unknown after reset,
+  the order of walk starts and fills at every slice's pins, the placed
+  slice proved equal to its RTL, the hand-off views read back as a user
+  would, and the property checks of slice mutant 106. Each is seen to fail
+  on a broken input.
+- Hand-off: `make handoff` writes GDS, LEF, SS/TT/FF Liberty, netlist, SPEF,
+  SDC of each mode and the database of both levels, and the integration
+  notes ([doc/integration.rst](doc/integration.rst)) give the outline, pin
+  plan, power, clocks, port timing, resets, scan and the views.
 - Murphi models of the message order and of the slice pipeline, with the
   slice's slot-request rule, and 14 variants that each lose one rule or
   tighten one bound and give the expected counterexample.
@@ -85,22 +99,24 @@ Closed:
   (the reset bypass, commit c55bfa6; [runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 Open:
-- The rebuilt top has no whole sign-off run and no release run (see the
-  status above). Release 1.0 was not made.
-- Flat timing, the flat clock tree, the SLVT share and the scan flush were
-  not rerun on the rebuilt top. Flat hold was +1.1 ps on the r14 layout.
-- DRC at the top is the sign-off tool's sample of 442 of the die's 2,208
-  windows; the rest of the die was not checked.
+- DRC at each level is the sign-off tool's sample: 442 of the top die's
+  2,208 windows and 48 of the slice's 238. The rest of each die was not
+  checked.
 - The slice's one surviving control mutant (#106) changes no slice output.
   Our own property checks prove this (`make formal-mutant-106`,
   [runs/slice_mutant_106.rst](runs/slice_mutant_106.rst)), but the sign-off
   tool's proof gives up, so it stays a survivor.
-- The top bench's twelve runs take about 27 to 32 s against the 40 s that the
+- The top bench's twelve runs take about 32 s against the 40 s that the
   sign-off allows; the 25 s aimed at was not reached
   ([runs/top_bench_time.rst](runs/top_bench_time.rst)).
-- The integration notes (doc/integration.rst) are not written.
 - Paths from `rst_core_n` through the reset bypass in capture are timed in
   neither sign-off mode ([runs/timing_exceptions.rst](runs/timing_exceptions.rst)).
+- The top's SS Liberty view reads `rst_fab_n` about 315 ps more pessimistic
+  than the block's own timing, and the cause is not known (top layout notes,
+  section Hand-off views).
+- Flat timing now runs in the layout tool, whose port reference register
+  differs from the open tool's, so the flat figures are not comparable with
+  the r14 ones in the run records ([tools/README.rst](tools/README.rst)).
 
 ## Building
 
@@ -112,10 +128,10 @@ sign-off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off function checks of both levels, both flows with equivalence of the placed slice, early sign-off of both levels, and the project's floorplan, scan, reset and walk-order checks; ends with `N passed, N failed` |
+| `bash .ci/run` | the test command: the installed tools, sign-off function checks of both levels, both flows with equivalence of the placed slice, early sign-off of both levels, and the project's floorplan, scan, reset and walk-order checks; ends with `N passed, N failed` |
 | `make handoff` | both levels to GDS with the slice's LEF and Liberty views, then the hand-off folders `build/handoff/vdtlb_slice/` and `build/handoff/vdtlb_top/` (GDS, LEF, SS/TT/FF Liberty, netlist, SPEF, func and shift SDC, database and DEF; [flow/top/README.rst](flow/top/README.rst#hand-off-views)) |
 | `make handoff-check handoff-check-fault` | the hand-off LEF read into a fresh floorplan, and the top's Liberty timed in a wrapper against the top's own timing, each with a broken copy that must fail |
-| `make signoff` | `make handoff`, then a whole sign-off run of each level and the project's own checks |
+| `make signoff` | `make handoff`, then a whole sign-off run of each level with `--release` (nothing may be pending) and the project's own checks (`make own-checks`), each with its fault cases; `THREADS` sets the layout's threads and `SIGNOFF_JOBS` the sign-off's |
 | `make flat-timing clock-tree slvt-share scan-flush` | the project's own measurements on the routed levels |
 | `make order-check xcheck` | the walk-order check at the slice pins and the four-state reset check, each with a `-fault` case |
 | `make layout-images` | the pictures in `doc/images`, drawn from the final DEF of each level |
@@ -127,6 +143,7 @@ sign-off.
 
 - [doc/specification.rst](doc/specification.rst): the design as built.
 - [doc/interface.rst](doc/interface.rst): ports, registers, and the outcome of requests that meet.
+- [doc/integration.rst](doc/integration.rst): outline, pin plan, power, clocks, port timing, resets, scan and the hand-off views, for chip integration.
 - [doc/design_review.rst](doc/design_review.rst): review findings and the test or run that covers each.
 - [doc/model_check.rst](doc/model_check.rst): what the Murphi models check and found.
 - [flow/slice/README.rst](flow/slice/README.rst), [flow/top/README.rst](flow/top/README.rst): the floorplans and stages.
