@@ -52,7 +52,7 @@ $(HANDOFF_STAMPS)/top_lef.sha: $(HANDOFF_TOP_DB) $(TOP_LIBRARIES) flow/top/abstr
 		$(SLICE_BUILD)/vdtlb_slice_ss.lib content-stamp-always
 	$(content_stamp)
 
-$(HANDOFF_STAMPS)/top_views.sha: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF) flow/top/timing_view.tcl constraints/vdtlb_top.sdc \
+$(HANDOFF_STAMPS)/top_views.sha: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF) flow/top/timing_view.tcl constraints/vdtlb_top.sdc constraints/vdtlb_top_func.sdc \
 		$(HANDOFF_SLICE_LEF) $(HANDOFF_SLICE_VIEWS) content-stamp-always
 	$(content_stamp)
 
