@@ -146,8 +146,22 @@ of slice mutant 106 passed with their negative cases failing.
 
 The hand-off folders hold 11 files a level. The abstract check passed at
 both levels, and the top's views agree with the block's own timing within
-2.5 ps on the worst figures at SS and FF; ``rst_fab_n`` reads 314.6 ps worse
-in the SS view, which stays open.
+2.5 ps on the worst figures at SS and FF; ``rst_fab_n`` read 314.6 ps worse
+in the SS view.
+
+After the release run
+---------------------
+
+The ``rst_fab_n`` difference came from the constraints that the top's views
+were written from: the flow's, which leave ``test_mode`` free. The worst path
+from ``rst_fab_n`` then ran through the synchronizer bypass into the enable
+of ``u_ahb.u_held_gate`` (410.2 ps of slack at SS against 726.5 ps with
+``test_mode`` at 0). The top's views are now written in functional mode, and
+``make handoff-views handoff-check handoff-check-fault`` on the release
+layout gives ``rst_fab_n`` within 2.5 ps of the block at both corners and
+every other figure unchanged. This changes only the hand-off Liberty of the
+top. No layout, constraint of a sign-off mode or sign-off input changed, so
+s13 and r18 stand.
 
 What the release run did not check: DRC outside the sampled windows, the
 inside of the slices in the top's LVS (traced to their pins), and the

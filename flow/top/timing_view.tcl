@@ -2,8 +2,8 @@
 # One corner a session (TOP_CORNER = SS, TT or FF), since with several loaded the fast view takes the
 # slow clock-to-output. The view is written from the final database (8_eco.odb) and its extraction
 # (vdtlb_top.spef), and the slices inside are timed by their own view of the same corner, as the top
-# flow times them. The SDC is a copy of constraints/vdtlb_top.sdc without set_driving_cell, which the
-# model would otherwise count into every arc, as the slice's views are written.
+# flow times them. The SDC is the functional mode's, with constraints/vdtlb_top.sdc copied in without
+# set_driving_cell, which the model would otherwise count into every arc.
 set platform $env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set build_dir $env(TOP_BUILD)
@@ -44,6 +44,9 @@ read_liberty $slice_view
 read_db $build_dir/8_eco.odb
 
 # CONSTRAINTS WITHOUT THE DRIVING CELL
+# The view is the functional one, so the mode file's case analysis comes first. The flow constraints
+# leave test_mode free, and a view written from them takes the reset bypass path from rst_fab_n,
+# which functional mode holds off.
 set view_sdc $work_dir/${design}_$view.view.sdc
 set source_sdc [open constraints/$design.sdc]
 set lines [split [read $source_sdc] \n]
@@ -52,8 +55,15 @@ set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}]
 if {[llength $kept] != [llength $lines] - 1} {
     error "timing_view: expected one set_driving_cell line in constraints/$design.sdc"
 }
+set mode_sdc [open constraints/${design}_func.sdc]
+set mode_lines [split [read $mode_sdc] \n]
+close $mode_sdc
+set source_line [lsearch -all -regexp $mode_lines "^source .*${design}\\.sdc"]
+if {[llength $source_line] != 1} {
+    error "timing_view: expected one line in constraints/${design}_func.sdc that sources constraints/$design.sdc"
+}
 set written [open $view_sdc w]
-puts $written [join $kept \n]
+puts $written [join [lreplace $mode_lines $source_line $source_line {*}$kept] \n]
 close $written
 
 # The parasitics are read before the SDC, so that the port budgets count from the mean register arrival

@@ -111,9 +111,6 @@ Open:
   ([runs/top_bench_time.rst](runs/top_bench_time.rst)).
 - Paths from `rst_core_n` through the reset bypass in capture are timed in
   neither sign-off mode ([runs/timing_exceptions.rst](runs/timing_exceptions.rst)).
-- The top's SS Liberty view reads `rst_fab_n` about 315 ps more pessimistic
-  than the block's own timing, and the cause is not known (top layout notes,
-  section Hand-off views).
 - Flat timing now runs in the layout tool, whose port reference register
   differs from the open tool's, so the flat figures are not comparable with
   the r14 ones in the run records ([tools/README.rst](tools/README.rst)).
