@@ -149,6 +149,32 @@ both levels, and the top's views agree with the block's own timing within
 2.5 ps on the worst figures at SS and FF; ``rst_fab_n`` read 314.6 ps worse
 in the SS view.
 
+More DRC windows
+----------------
+
+The sign-off DRC checks a random fifth of each die's 10 um windows. To see
+more of the die we ran the DRC check alone with two more draws on the
+release layout (``signoff run signoff/vdtlb_top.toml --only drc --seed 2``
+and ``--seed 3``, 6 jobs each, 36 minutes each) and one more on the slice
+(``--seed 2``, 9 minutes). Each passed, with no violation in the judged rules
+and the same 13 stock rules marked at the top:
+
+======= ========== ========================= =========================
+level   draw       windows                   judged violations
+======= ========== ========================= =========================
+top     default    442 of 2,208 (r17, r18)   0
+top     seed 2     442 of 2,208              0
+top     seed 3     442 of 2,208              0
+slice   default    48 of 238 (s13)           0
+slice   seed 2     48 of 238                 0
+======= ========== ========================= =========================
+
+The draws overlap. We located each window of the three top draws by the
+middle of its cell shapes and counted about 810 distinct windows, a little
+over a third of the die, so most of the top is still unchecked. The slice
+count by the same method is not reliable, because many slice windows lie
+over the SRAMs, whose cells carry no shapes.
+
 After the release run
 ---------------------
 

@@ -100,8 +100,10 @@ Closed:
 
 Open:
 - DRC at each level is the sign-off tool's sample: 442 of the top die's
-  2,208 windows and 48 of the slice's 238. The rest of each die was not
-  checked.
+  2,208 windows and 48 of the slice's 238 in a run. Two more draws at the
+  top and one at the slice also passed; together the top's three cover
+  about 810 windows, so most of the die was not checked
+  ([runs/release_1_0.rst](runs/release_1_0.rst)).
 - The slice's one surviving control mutant (#106) changes no slice output.
   Our own property checks prove this (`make formal-mutant-106`,
   [runs/slice_mutant_106.rst](runs/slice_mutant_106.rst)), but the sign-off
