@@ -25,6 +25,7 @@ s10   whole sign-off     frozen       +7.9     0      +7.9      n/a        0    
 s11   release run        frozen       +7.9     0      +7.9      n/a        0     3,726 um2    top_signoff.rst
 s12   whole sign-off     frozen       +7.9     0      +7.9      n/a        0     3,726 um2    README (this file)
 s13   release run        frozen       +7.9     0      +7.9      n/a        0     3,726 um2    release_1_0.rst
+s14   release run        frozen       +7.9     0      +7.9      n/a        0     3,726 um2    release_1_0.rst
 ===== ================== ============ ======== ====== ========= ========== ===== ============ ===============================
 
 "s.e." is the RTL with the fill and walk pin registers on a plain enable
@@ -59,6 +60,7 @@ r15   sign-off, partial  routed (s11)     +41.7    0          +10.7    284 edges
 r16   sign-off, partial  routed (s11)     +41.7    0          +10.7    284 edges       0      2,879 um2            README (this file)
 r17   whole sign-off     routed (s12)     +41.7    0          +10.7    284 edges       0      2,879 um2            release_1_0.rst
 r18   release run        routed (s13)     +41.7    0          +10.7    284 edges       0      2,879 um2            release_1_0.rst
+r19   release run        routed (s14)     +41.7    0          +10.7    284 edges       0      2,879 um2            release_1_0.rst
 ===== ================== ================ ======== ========== ======== =============== ====== ==================== =====================
 
 The top's WNS at placement (t1 to t3) is the worst slice crossing against its
@@ -92,8 +94,9 @@ configuration's shift-mode entry for ``rst_core_n`` ("matches no crossing
 that an earlier entry has not taken"), once shift mode held the reset at 1.
 With that entry taken out, crossings passed in a run of its own, and every
 other check of r16 passed. r17
-is the first whole run of the top on this layout, and s13 and r18 are the
-release run of commit 0bd433e (release_1_0.rst).
+is the first whole run of the top on this layout. s13 and r18 are the
+release run of commit 0bd433e, and s14 and r19 the release run of commit
+473eee6, which is release 1.0 (release_1_0.rst).
 
 ====================== ============ ============
 figure                 r14          r15, r16

@@ -192,3 +192,25 @@ s13 and r18 stand.
 What the release run did not check: DRC outside the sampled windows, the
 inside of the slices in the top's LVS (traced to their pins), and the
 hand-off views against any tool other than the open timer.
+
+Release run of commit 473eee6
+-----------------------------
+
+With the top's views in functional mode, ``make signoff THREADS=8
+SIGNOFF_JOBS=8`` ran again in a fresh clone of commit 473eee6, in 70
+minutes. This is release 1.0:
+
+::
+
+    SIGNOFF PASS vdtlb_slice: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+    SIGNOFF PASS vdtlb_top: 30 passed; not applicable: frozen, antenna,
+    rebuilt, faults
+
+Both DEFs are again identical to those of r17, s13 and r18, and every
+sign-off figure is theirs (the record check passed, the top bench took
+32.0 s). Every own check passed and every fault case failed on its item.
+In the hand-off check the view and the block now agree within -9.3 to
++7.9 ps at SS and -6.0 to +5.3 ps at FF on all 1,204 port checks,
+``rst_fab_n`` included. The DRC draws of the section above were made on
+this same layout.

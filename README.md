@@ -10,11 +10,13 @@ to its slice. It is built in ASAP7.
 
 ![Routed top level: eight slices in two rows around the spine](doc/images/top_final.png)
 
-**Release 1.0, signed off.** The release run of commit 0bd433e gave SIGNOFF
-PASS at both levels with `signoff run --release` (slice s13, top r18), and
+**Release 1.0, signed off.** The release run of commit 473eee6 gave SIGNOFF
+PASS at both levels with `signoff run --release` (slice s14, top r19), and
 every own check passed with each fault case failing. It was `make signoff`
 in a clean checkout, which rebuilt both levels to the same DEFs as the
-build of the whole top run r17. The figures below come from that run unless
+build of the whole top run r17 and of the first release run (s13, r18, at
+commit 0bd433e, before the top's timing views were written in functional
+mode). The figures below come from that run unless
 the last column says otherwise. The runs are in [runs/](runs/README.rst),
 and the release in [runs/release_1_0.rst](runs/release_1_0.rst).
 
@@ -27,30 +29,30 @@ figures are estimates.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, setup, slice | 833 ps | +7.9 ps | slice sign-off (s13) |
-| core clock, setup, top | 833 ps | +41.7 ps | top sign-off (r18) |
+| core clock, setup, slice | 833 ps | +7.9 ps | slice sign-off (s14) |
+| core clock, setup, top | 833 ps | +41.7 ps | top sign-off (r19) |
 | core clock, setup, flat | 833 ps | +33.8 ps | own flat timing, both levels extracted |
-| hold at FF, slice / top | 0 | +7.9 / +10.7 ps | slice sign-off (s13), top sign-off (r18) |
+| hold at FF, slice / top | 0 | +7.9 / +10.7 ps | slice sign-off (s14), top sign-off (r19) |
 | hold at FF, flat | 0 | +8.2 ps | own flat timing |
-| DMA ports in / out | 300 / 330 ps | met: in +53.8 / +22.4 ps, out +96.1 / +107.0 ps (setup / hold) | SDC budgets, top sign-off (r18) |
-| fill and invalidation in / out | 450 / 420 ps | met: in +42.7 / +28.7 ps, out +106.7 / +68.1 ps | SDC budgets, top sign-off (r18) |
-| AHB-Lite in / out | 1.0 ns | met: in +574.5 / +18.6 ps, out +614.0 / +98.9 ps | SDC budgets, top sign-off (r18) |
+| DMA ports in / out | 300 / 330 ps | met: in +53.8 / +22.4 ps, out +96.1 / +107.0 ps (setup / hold) | SDC budgets, top sign-off (r19) |
+| fill and invalidation in / out | 450 / 420 ps | met: in +42.7 / +28.7 ps, out +106.7 / +68.1 ps | SDC budgets, top sign-off (r19) |
+| AHB-Lite in / out | 1.0 ns | met: in +574.5 / +18.6 ps, out +614.0 / +98.9 ps | SDC budgets, top sign-off (r19) |
 | clock insertion, flat | 590 ps | 377.4 ps at SS, 248.5 ps at FF | own clock-tree check |
 | clock skew, flat | 100 ps | 34.0 ps at SS, 21.1 ps at FF | own clock-tree check |
 | SLVT share, both levels | 32% | 17.16% | own SLVT count |
-| static IR drop, slice | 1% (of 3%) | 0.36% | slice sign-off (s13) |
-| static IR drop, top | 2% (of 3%) | 1.43% (VSS), 1.12% (VDD), at the 50 um bumps, each slice at 49.1 mW | top sign-off (r18) |
-| lookup latency | 9 cycles | 7 | top bench, `+test=workload` (r18) |
-| peak throughput | 2,000 per kcycle | 2,000 | top bench, `+test=workload` (r18) |
-| sustained throughput | 1,750 per kcycle | 1,861 | top bench, `+test=workload` (r18) |
-| invalidation at full load | 1,024 cycles | 806 | top bench, `+test=workload` (r18) |
-| slice size | about 22,000 cells, 6 SRAMs | 21,924 synthesized, 25,700 placed | slice sign-off (s13) |
-| top size, planned | about 15,000 cells | 9,282 synthesized | top sign-off (r18) |
-| top size, corrected | about 9,300 cells | 9,282 synthesized, 20,520 placed | top sign-off (r18); count by unit in the specification |
+| static IR drop, slice | 1% (of 3%) | 0.36% | slice sign-off (s14) |
+| static IR drop, top | 2% (of 3%) | 1.43% (VSS), 1.12% (VDD), at the 50 um bumps, each slice at 49.1 mW | top sign-off (r19) |
+| lookup latency | 9 cycles | 7 | top bench, `+test=workload` (r19) |
+| peak throughput | 2,000 per kcycle | 2,000 | top bench, `+test=workload` (r19) |
+| sustained throughput | 1,750 per kcycle | 1,861 | top bench, `+test=workload` (r19) |
+| invalidation at full load | 1,024 cycles | 806 | top bench, `+test=workload` (r19) |
+| slice size | about 22,000 cells, 6 SRAMs | 21,924 synthesized, 25,700 placed | slice sign-off (s14) |
+| top size, planned | about 15,000 cells | 9,282 synthesized | top sign-off (r19) |
+| top size, corrected | about 9,300 cells | 9,282 synthesized, 20,520 placed | top sign-off (r19); count by unit in the specification |
 | SRAMs | 48 | 48 | |
-| outline, top | 217,140 um2, about 2.2:1 | 683.856 x 317.520 um, 217,138 um2 (2.15:1) | top sign-off (r18) |
-| outline, slice | 22,661 um2 | 162.648 x 139.320 um, 22,660 um2 | slice sign-off (s13) |
-| slice utilization | 54% at the start | 54.0% at the floorplan, 55.0% placed, 55.4% routed | own floorplan check; slice sign-off (s13) |
+| outline, top | 217,140 um2, about 2.2:1 | 683.856 x 317.520 um, 217,138 um2 (2.15:1) | top sign-off (r19) |
+| outline, slice | 22,661 um2 | 162.648 x 139.320 um, 22,660 um2 | slice sign-off (s14) |
+| slice utilization | 54% at the start | 54.0% at the floorplan, 55.0% placed, 55.4% routed | own floorplan check; slice sign-off (s14) |
 
 `GB_ENTRIES` is 16, which brings the slice nearest its planned size
 ([runs/gb_entries.rst](runs/gb_entries.rst)). The top's planned size was
