@@ -13,7 +13,8 @@ HANDOFF_WORK := $(HANDOFF_BUILD)/work
 HANDOFF_SLICE := $(HANDOFF_BUILD)/vdtlb_slice
 HANDOFF_TOP := $(HANDOFF_BUILD)/vdtlb_top
 HANDOFF_THREADS := 2
-HANDOFF_MODES := func shift
+HANDOFF_SLICE_MODES := func shift
+HANDOFF_TOP_MODES := func shift capture
 HANDOFF_CORNERS := ss tt ff
 
 HANDOFF_SLICE_LEF := $(SLICE_BUILD)/vdtlb_slice.lef
@@ -29,8 +30,8 @@ HANDOFF_LAYPNR := TOP_BUILD=$(TOP_BUILD) SLICE_LEF=$(HANDOFF_SLICE_LEF) SLICE_LI
 	laypnr -threads $(HANDOFF_THREADS) -exit
 
 HANDOFF_TOP_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/vdtlb_top_$(corner).lib)
-HANDOFF_TOP_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/vdtlb_top_$(mode).sdc)
-HANDOFF_SLICE_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SLICE)/vdtlb_slice_$(mode).sdc)
+HANDOFF_TOP_SDC := $(foreach mode,$(HANDOFF_TOP_MODES),$(HANDOFF_TOP)/vdtlb_top_$(mode).sdc)
+HANDOFF_SLICE_SDC := $(foreach mode,$(HANDOFF_SLICE_MODES),$(HANDOFF_SLICE)/vdtlb_slice_$(mode).sdc)
 
 # Files linked in, as "name in the folder:file of the flow".
 HANDOFF_SLICE_LINKS := vdtlb_slice.gds:$(SLICE_BUILD)/final.gds vdtlb_slice.lef:$(SLICE_BUILD)/vdtlb_slice.lef \
@@ -94,8 +95,8 @@ $(HANDOFF_$(2))/vdtlb_$(1)_$(3).sdc: $(HANDOFF_STAMPS)/$(1)_sdc.sha
 	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(3) HANDOFF_SDC=$$@ $(HANDOFF_LAYPNR) flow/common/write_sdc.tcl \
 		> $(HANDOFF_LOGS)/$(1)_write_sdc_$(3).log 2>&1
 endef
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,slice,SLICE,$(mode))))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,top,TOP,$(mode))))
+$(foreach mode,$(HANDOFF_SLICE_MODES),$(eval $(call handoff_sdc,slice,SLICE,$(mode))))
+$(foreach mode,$(HANDOFF_TOP_MODES),$(eval $(call handoff_sdc,top,TOP,$(mode))))
 
 # LINKS AND MANIFEST
 # Each link is relative, so the folder can be copied with build/ as a whole, and the manifest gives the

@@ -2,7 +2,7 @@ TOP_BUILD := build/top
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_RTL := $(filter-out rtl/vdtlb_slice.sv rtl/vdtlb_slice_%.sv rtl/vdtlb_sram_%.sv,$(sort $(wildcard rtl/*.sv)))
-TOP_SDC := constraints/vdtlb_top.sdc constraints/vdtlb_top_func.sdc constraints/vdtlb_top_shift.sdc
+TOP_SDC := constraints/vdtlb_top.sdc constraints/vdtlb_top_func.sdc constraints/vdtlb_top_shift.sdc constraints/vdtlb_top_capture.sdc
 TOP_NETLIST := $(TOP_BUILD)/synth.v
 TOP_LIBRARIES := flow/top/libraries.tcl flow/top/checks.tcl tools/layout_hooks.tcl
 TOP_REPORTS := flow/top/reports.tcl
@@ -80,7 +80,7 @@ $(TOP_STAMPS)/finish.sha: $(TOP_BUILD)/6_route.odb $(TOP_LIBRARIES) $(TOP_REPORT
 	$(content_stamp)
 
 # The ECO settings are stamped with the inputs, so a new margin or parasitics folder starts the round.
-$(TOP_STAMPS)/eco.sha: $(TOP_FINISH) $(TOP_LIBRARIES) $(TOP_REPORTS) flow/top/8_eco.tcl $(TOP_SDC) \
+$(TOP_STAMPS)/eco.sha: $(TOP_FINISH) $(TOP_LIBRARIES) $(TOP_REPORTS) flow/top/8_eco.tcl flow/top/capture_hold.tcl $(TOP_SDC) \
 		$(SLICE_LIB) $(SLICE_FAST_LIB) $(if $(TOP_ECO_PARASITICS),$(wildcard $(TOP_ECO_PARASITICS)/*.spef)) \
 		content-stamp-always
 	@mkdir -p $(@D)
@@ -123,9 +123,14 @@ $(TOP_FINISH) &: $(TOP_STAMPS)/finish.sha
 	$(TOP_LAYPNR) flow/top/7_finish.tcl > $(TOP_LOGS)/7_finish.log 2>&1
 
 # ECO
+# The capture mode's hold endpoints are listed in a session of their own, with the round's settings.
+$(TOP_BUILD)/reports/7_finish_capture_hold.txt: $(TOP_STAMPS)/eco.sha
+	TOP_ECO_PARASITICS=$(TOP_ECO_PARASITICS) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+		$(TOP_LAYPNR) flow/top/capture_hold.tcl > $(TOP_LOGS)/7_capture_hold.log 2>&1
+
 # The round runs on every build, also with nothing to repair, so the final DEF, netlist and SPEF
 # always come from it.
-$(TOP_FINAL) &: $(TOP_STAMPS)/eco.sha
+$(TOP_FINAL) &: $(TOP_STAMPS)/eco.sha $(TOP_BUILD)/reports/7_finish_capture_hold.txt
 	TOP_ECO_PARASITICS=$(TOP_ECO_PARASITICS) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 		$(TOP_LAYPNR) flow/top/8_eco.tcl > $(TOP_LOGS)/8_eco.log 2>&1
 
