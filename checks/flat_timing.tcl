@@ -346,7 +346,7 @@ if {[setting FLAT_STEP {}] eq "time"} {
 
 # CHECK
 file mkdir $out_dir
-set modes [setting FLAT_MODES {func shift}]
+set modes [setting FLAT_MODES {func shift capture}]
 set corners [setting FLAT_CORNERS {SS FF}]
 set failures 0
 

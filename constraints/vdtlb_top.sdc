@@ -56,7 +56,7 @@ set_output_delay {*}$fab_outside -max 1000 $ahb_outputs
 set_output_delay {*}$fab_outside -min 0 $ahb_outputs
 
 # Scan and test, north edge
-# scan_en and test_mode are static in both sign-off modes, and only need to reach their loads in time
+# scan_en and test_mode are static in every sign-off mode, and only need to reach their loads in time
 # for the flow to buffer them.
 set_input_delay {*}$core_outside -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
@@ -99,9 +99,16 @@ if {$top_mode ne "shift"} {
 # cycle for the test_mode bypass, and has no hold check because the second stage absorbs a miss at the
 # first. Its input delay stays on the clock edge and not on the mean register arrival, because the bound
 # ignores clock latency and would otherwise lose the latency of the reference register.
-set_input_delay -clock clk_core 0 [get_ports rst_core_n]
-set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports rst_core_n]
-set_false_path -hold -from [get_ports rst_core_n]
+# In capture the bypass takes rst_core_n straight to the core flops, and the tester launches it from a
+# rising clk_core edge, as it does scan_en. It is then timed as a clocked input, with its hold check.
+if {$top_mode eq "capture"} {
+    set_input_delay {*}$core_outside -max 300 [get_ports rst_core_n]
+    set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
+} else {
+    set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+    set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports rst_core_n]
+    set_false_path -hold -from [get_ports rst_core_n]
+}
 
 # REGISTER HANDSHAKE, FABRIC TO CORE
 # The request is asynchronous at u_request_sync. One core cycle bounds its settling time at the first stage.

@@ -306,7 +306,8 @@ file (``LEVEL`` is the level's name)     contents
 ``LEVEL_ss.lib``, ``_tt``, ``_ff``       timing views at SS, TT and FF
 ``LEVEL.v``                              final netlist
 ``LEVEL.spef``                           extracted parasitics
-``LEVEL_func.sdc``, ``LEVEL_shift.sdc``  constraints of each mode, written from the final database
+``LEVEL_func.sdc``, ``LEVEL_shift.sdc``  constraints of each mode, written from the final database;
+                                         the top also has ``vdtlb_top_capture.sdc``
 ``LEVEL.odb``, ``LEVEL.def``             final database and DEF
 ``MANIFEST.sha256``                      checksum of every file, and the target of each link
 ======================================== ===============================================================

@@ -73,7 +73,8 @@ size   page        VA bits that name it     PA bits taken from the VA
 0      4 KB        ``va[35:0]``             none
 1      2 MB        ``va[35:9]``             ``pa[8:0]``
 2      1 GB        ``va[35:18]``            ``pa[17:0]``
-3      invalid     (a fill of size 3 is dropped)
+3      invalid     none, the fill is        none
+                   dropped
 ====== =========== ======================== ==========================
 
 The response always carries the translated 4 KB page. For a 2 MB or 1 GB hit
@@ -266,7 +267,7 @@ op      name      entries removed
 2       PASID     every entry of the function and PASID
 3       range     entries of the function and PASID whose page overlaps
                   the 2^range pages that hold ``va``
-4 to 7  (reserved) treated as op 0, since a wider invalidation is safe
+4 to 7  reserved  treated as op 0, since a wider invalidation is safe
 ======= ========= ====================================================
 
 For the range op, let k be the larger of ``range`` and the page size's own
@@ -436,6 +437,13 @@ the top's flops followed by one slice chain. A lockup latch separates the
 fabric and core flops of a chain, and no chain ends on a synchronizer's first
 stage. Clock gates take ``scan_en`` on their test enable.
 
+In ``capture`` mode ``scan_en`` is 0 and ``test_mode`` is 1, with both clocks
+at 10 ns. The reset bypass then takes ``rst_core_n`` past its synchronizer to
+the core flops, so the tester drives it as a clocked input, under the rule of
+the interface specification, section Scan test. The top times it in this mode
+against the scan ports' budget of 300 ps, with a hold check. The slice has no
+bypass, and is timed in ``func`` and ``shift`` alone.
+
 Floorplan
 ---------
 
@@ -499,7 +507,7 @@ ps). At FF the top's chains into the slices' ``scan_in`` (+43.2 ps) and the
 fill unit into ``fl_`` (+55.4 ps) have the least hold margin. For an output,
 "capture within 600 ps" includes the top's wire, its setup and the 25 ps setup uncertainty, and the top's
 hold requirement is -30 ps. ``scan_en`` and ``test_mode`` are held constant
-in both sign-off modes, so neither level times them. The layout flow gives
+in every sign-off mode, so neither level times them. The layout flow gives
 their paths 12 core cycles, which the rule for the tester in the interface
 specification (section "Scan test") covers.
 

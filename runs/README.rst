@@ -51,7 +51,7 @@ r6    finished, GDS      routed (s8)      +25.4    0          -2.5     1,158 edg
 r7    routed             routed (s9)      +52.8    0          +8.9     529 edges       0      2,925 um2            top_back_end.rst
 r8    routed, ECO        routed (s9)      +26.6    0          +3.9     1,040 edges     0      3,052 um2            top_back_end.rst
 r9    sign-off, partial  routed (s9)      +16.7    0          +4.4     n/a             0      3,052 um2            top_back_end.rst
-r10   whole, stopped     routed (s9)      n/a                         n/a             n/a    3,052 um2            top_signoff.rst
+r10   whole, stopped     routed (s9)      n/a      n/a        n/a      n/a             n/a    3,052 um2            top_signoff.rst
 r11   logic, timing      routed (s9)      +15.4    0          +1.3     346 edges       0      2,940 um2            top_signoff.rst
 r12   whole sign-off     routed (s9)      +15.4    0          +1.3     346 edges       0      2,940 um2            top_signoff.rst
 r13   whole sign-off     routed (s9)      +15.4    0          +1.3     346 edges       0      2,940 um2            top_signoff.rst

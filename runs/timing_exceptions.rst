@@ -181,8 +181,11 @@ none                               slice      PASS, 512 bits on each chain
 ``test_mode`` on a falling edge    top        FAIL: under 10 ns
 ================================== ========== ================================================
 
-The bench was not run on the routed netlists (``make scan-flush`` at either
-level), so the assertion has not been seen to pass there.
+On the routed netlists the assertion has held since. The release run of
+commit 473eee6 ran ``make scan-flush`` at both levels with it, and both
+passed (``PASS scan_flush: 2 chains`` for the slice and ``PASS scan_flush:
+16 chains`` for the top, release_1_0.rst). Since neither port moves in a
+flush, that run shows only that the assertion does not fire falsely.
 
 Open
 ----

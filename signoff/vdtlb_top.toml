@@ -15,6 +15,17 @@ sdc = ["constraints/vdtlb_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/vdtlb_top_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/vdtlb_top_capture.sdc"]
+
+# scan capture, at the tester's 10 ns
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.025]
+
 [[macro]]
 name = "vdtlb_slice"
 lef = "build/slice/vdtlb_slice.lef"
@@ -76,12 +87,28 @@ output_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# every port in scan capture, at 10 ns
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
 reason = "core reset, asynchronous to the core clock, into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_ahb.u_core_sync.first_stage"]
+modes = ["capture"]
+reason = "in capture, test_mode takes the core reset past its synchronizer, so the core flops take it as a clocked input and the fabric side's copy of the core reset state takes it into its two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

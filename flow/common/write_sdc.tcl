@@ -1,5 +1,5 @@
 # SDC OF ONE MODE, AS WRITTEN FROM THE FINAL DATABASE
-# HANDOFF_LEVEL (slice or top) and HANDOFF_MODE (func or shift) name the constraints, HANDOFF_SDC the file
+# HANDOFF_LEVEL (slice or top) and HANDOFF_MODE (func or shift, and capture at the top) name the constraints, HANDOFF_SDC the file
 # written. The session loads SS and FF, as the final stages of both flows do, and reads the extraction of
 # the final database for each corner before the constraints, so that every port budget is written
 # against the register nearest the mean clock arrival of the extracted tree. The written file names

@@ -53,6 +53,28 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint
         dict set hold_ends $pin $slack
     }
 }
+
+# Capture endpoints come from a session of their own (capture_hold.tcl), since this one times the flow
+# constraints alone.
+set capture_list $report_dir/7_finish_capture_hold.txt
+if {![file exists $capture_list]} {
+    error "8_eco: no list of capture hold endpoints ($capture_list)"
+}
+set source [open $capture_list]
+set capture_ends 0
+foreach line [split [string trim [read $source]] \n] {
+    if {$line eq ""} continue
+    lassign $line pin slack
+    if {![string is double -strict $slack]} {
+        error "8_eco: line '$line' of $capture_list did not parse"
+    }
+    if {![dict exists $hold_ends $pin] || $slack < [dict get $hold_ends $pin]} {
+        dict set hold_ends $pin $slack
+    }
+    incr capture_ends
+}
+close $source
+puts "8_eco: $capture_ends capture endpoints under the margin"
 puts "8_eco: [dict size $hold_ends] endpoints under a hold margin of $hold_margin ps"
 
 # ROUND
