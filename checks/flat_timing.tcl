@@ -401,10 +401,10 @@ foreach mode $modes {
 
 # REPORT
 puts ""
-puts [format "%-6s %-6s %-6s %10s %12s %14s" mode corner check "WNS (ps)" "TNS (ps)" "boundary (ps)"]
+puts [format "%-7s %-6s %-6s %10s %12s %14s" mode corner check "WNS (ps)" "TNS (ps)" "boundary (ps)"]
 foreach row $rows {
     lassign $row mode corner check worst total boundary_worst
-    puts [format "%-6s %-6s %-6s %10.1f %12.1f %14.1f" $mode $corner $check $worst $total $boundary_worst]
+    puts [format "%-7s %-6s %-6s %10.1f %12.1f %14.1f" $mode $corner $check $worst $total $boundary_worst]
 }
 puts ""
 foreach row $rows {

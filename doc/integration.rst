@@ -227,8 +227,12 @@ it is bounded to one core cycle (833 ps, clock latency ignored) into the
 first synchronizer stage and the test bypass, with no hold check. r19 reads
 +697.6 ps against that bound. In shift mode the same budgets apply with both
 clocks at 10 ns, and r19 reads setup +1,294.9 ps at SS and hold +10.7 ps at
-FF. ``scan_en`` and ``test_mode`` are held
-constant in both sign-off modes and are not timed. They follow the tester's
+FF. In capture mode (``scan_en`` at 0, ``test_mode`` at 1, both clocks at
+10 ns) the bypass takes ``rst_core_n`` to the core flops, and it is timed as
+a clocked input with the scan ports' budget of 300 / 0 ps and a hold check.
+The rest of the capture mode's budgets are those of the func mode.
+``scan_en`` and ``test_mode`` are held constant in every sign-off mode and
+are not timed. They follow the tester's
 rule in the interface specification, section Scan test. The slice's own
 port budgets are in the specification, section Timing budgets.
 

@@ -61,6 +61,7 @@ r16   sign-off, partial  routed (s11)     +41.7    0          +10.7    284 edges
 r17   whole sign-off     routed (s12)     +41.7    0          +10.7    284 edges       0      2,879 um2            release_1_0.rst
 r18   release run        routed (s13)     +41.7    0          +10.7    284 edges       0      2,879 um2            release_1_0.rst
 r19   release run        routed (s14)     +41.7    0          +10.7    284 edges       0      2,879 um2            release_1_0.rst
+r20   whole sign-off     routed (s14)     +41.7    0          +10.7    284 edges       0      2,879 um2            timing_exceptions.rst
 ===== ================== ================ ======== ========== ======== =============== ====== ==================== =====================
 
 The top's WNS at placement (t1 to t3) is the worst slice crossing against its
@@ -97,6 +98,13 @@ other check of r16 passed. r17
 is the first whole run of the top on this layout. s13 and r18 are the
 release run of commit 0bd433e, and s14 and r19 the release run of commit
 473eee6, which is release 1.0 (release_1_0.rst).
+
+r20 is the first whole run of the top with the capture mode, recorded, on
+the top rebuilt at commit 3427891. There the ECO round also buffered three
+capture hold endpoints (timing_exceptions.rst, section Capture mode). Its
+figures equal r19's but for the exception and endpoint counts (23 over 476
+endpoints, 28,807 timed endpoints), the cell area (2,879.2 um2) and 20,521
+placed cells.
 
 ====================== ============ ============
 figure                 r14          r15, r16

@@ -16,16 +16,16 @@ vdtlb_top,bench_latency_cycles,7
 vdtlb_top,bench_peak_per_kcycle,2000
 vdtlb_top,bench_sustained_per_kcycle,1861
 vdtlb_top,bench_walk_cycles,806
-vdtlb_top,cell_area_um2,2879.11
+vdtlb_top,cell_area_um2,2879.19
 vdtlb_top,core_area_um2,114819
 vdtlb_top,die_area_um2,217138
-vdtlb_top,excepted_endpoints,318
-vdtlb_top,exceptions,21
+vdtlb_top,excepted_endpoints,476
+vdtlb_top,exceptions,23
 vdtlb_top,hold_slack_ns,0.010746
 vdtlb_top,max_delays_ns,12.433
 vdtlb_top,period_ns,0.833
 vdtlb_top,power_mw,403.248
 vdtlb_top,setup_slack_ns,0.041745
 vdtlb_top,synth_cells,9282
-vdtlb_top,timed_endpoints,19204
-vdtlb_top,wire_length_um,484219
+vdtlb_top,timed_endpoints,28807
+vdtlb_top,wire_length_um,484220

@@ -142,7 +142,61 @@ the interface specification now asks for it. The exception then covers its
 two func endpoints alone, and the crossing entry of the shift mode, which
 matched nothing once the port was constant, was taken out of the top's
 sign-off configuration. In capture the port follows the rule of ``scan_en``.
-Sign-off has no capture mode, so those paths stay untimed, as before.
+Sign-off then had no capture mode, so those paths stayed untimed. The next
+section closes that.
+
+Capture mode
+------------
+
+The top's sign-off has a third mode, ``capture``, since run r20
+(``constraints/vdtlb_top_capture.sdc``). It holds ``scan_en`` at 0 and
+``test_mode`` at 1, with both clocks at 10 ns. The reset bypass then takes
+``rst_core_n`` straight to the core flops, and the tester launches it from a
+rising ``clk_core`` edge. So in this mode the constraints time it as a
+clocked input against the scan ports' budget (300 ps max, 0 min, from the
+mean register arrival), with a hold check. They set no exception on it. The
+one true crossing that is left, into the fabric side's
+``u_ahb.u_core_sync.first_stage``, has a reset entry of its own for the
+capture mode in the sign-off configuration. The crossings check verifies it
+and does not take it on its reason alone. Without that entry the check failed
+on exactly that crossing.
+
+The first sign-off timing of the mode, on the release layout, read capture
+hold at FF of +3.5 ps from ``rst_core_n`` into ``u_core_reset.first_stage``.
+That flop is clocked 34 ps after the mean arrival, and the port's path to it
+is 50 ps long. The flow constraints give ``rst_core_n`` no hold check, so no
+repair had seen the path. The ECO round now takes the capture mode's hold
+endpoints at FF under its 10 ps margin as well. A session of their own lists
+them (``flow/top/capture_hold.tcl``). On the release layout it listed that
+flop (+5.6 ps in the flow's extraction) and two scan inputs of the RX response
+FIFO (+9.3 and +9.7 ps). Each got one BUFx2. Our own capture session on the
+rebuilt top reads +15.8 ps into ``u_core_reset.first_stage`` at FF and
++57.5 ps at SS. In sign-off the worst capture hold path at FF is now the
+func one (+10.7 ps), and ``rst_core_n`` is not among the ten worst, of which
+the tenth reads +18.6 ps.
+
+Counts by line in the sign-off timing of the rebuilt top, from the sign-off
+tool's audit at SS (line numbers of the current ``vdtlb_top.sdc``):
+
+================== ========================== ================================ ===== ===== =======
+lines              kind                       from, to                         func  shift capture
+================== ========================== ================================ ===== ===== =======
+87, 88             max delay 833 ps, no hold  ``scan_in`` to ``clk_fab``       1     0     1
+92, 93             max delay 833 ps, no hold  lockup latch to ``clk_core``     1     0     1
+109, 110           max delay 1 cycle, no hold ``rst_core_n``                   2     0     0
+117, 119           max delay 1 cycle, no hold request to its synchronizer      1     1     1
+127, 129           max delay 1.6 ns, no hold  held fields to access copy       43    43    43
+135, 137           max delay 1 cycle, no hold acknowledge to its synchronizer  1     1     1
+142, 144           max delay 1 cycle, no hold core reset state to fabric       1     0     0
+150, 152           max delay 1.6 ns, no hold  read data to ``ahb_hrdata``      32    32    32
+================== ========================== ================================ ===== ===== =======
+
+Each count is for each line of the pair, and sign-off counts both lines, so
+the modes sum to 164, 154 and 158 endpoints, 476 in all. With the seven case
+analysis lines of the three mode files that makes 23 exceptions. In shift
+and capture the bypass cuts the core reset state off from ``u_core_sync``.
+Lines 109 and 110 are not read in capture. The capture mode adds no exception
+of its own and covers nothing that the func mode does not.
 
 The multicycle paths from ``scan_en`` and ``test_mode`` are inside one clock
 too. Their reason is a rule of the tester's: both ports change only in test,
@@ -190,6 +244,6 @@ flush, that run shows only that the assertion does not fire falsely.
 Open
 ----
 
-- No sign-off mode times capture with ``test_mode`` at 1, so the paths from
-  ``rst_core_n`` through the bypass are timed in neither mode.
+- The paths from ``rst_core_n`` through the bypass are timed in the capture
+  mode since r20. Before that they were timed in no sign-off mode.
 - The slice's multicycle path from ``test_mode`` covers nothing.
