@@ -7,7 +7,7 @@ eight instances of the hardened slice ``vdtlb_slice`` (``u_slice0`` to
 in the interface specification.
 
 The figures below are those of release 1.0, the release run of both levels
-(slice s14, top r19) with SIGNOFF PASS, and of the project's own checks in
+(slice s15, top r21) with SIGNOFF PASS, and of the project's own checks in
 the same run, unless a line names another run. Run names are those of the
 run records.
 
@@ -17,8 +17,8 @@ Outline
 ================= ======================= ============== ============ ===========================
 level             outline (um)            area (um2)     locked limit from
 ================= ======================= ============== ============ ===========================
-``vdtlb_top``     683.856 x 317.520       217,138        217,140      top floorplan, r19
-``vdtlb_slice``   162.648 x 139.320       22,660.1       22,661       slice floorplan, s14
+``vdtlb_top``     683.856 x 317.520       217,138        217,140      top floorplan, r21
+``vdtlb_slice``   162.648 x 139.320       22,660.1       22,661       slice floorplan, s15
 ================= ======================= ============== ============ ===========================
 
 The top floorplan places the slices in two rows of four, the south row in R0
@@ -132,12 +132,12 @@ The analysis runs at 0.7 V.
 =============== ===== ============================================ ===================== ===================== =======
 level           run   power (TT, sign-off workload)                worst drop, ``VDD``   worst drop, ``VSS``   limit
 =============== ===== ============================================ ===================== ===================== =======
-slice           s14   49.1 mW                                      0.36% (2.49 mV)       0.34% (2.37 mV)       1%
-top with slices r19   403.2 mW (393.1 mW in the slices, 10.2 mW    1.12% (7.83 mV, in    1.43% (10.0 mV, in    2%
+slice           s15   49.1 mW                                      0.36% (2.49 mV)       0.34% (2.37 mV)       1%
+top with slices r21   403.2 mW (393.1 mW in the slices, 10.2 mW    1.12% (7.83 mV, in    1.43% (10.0 mV, in    2%
                       of the top's own)                            ``u_slice6``)         ``u_slice0``)
 =============== ===== ============================================ ===================== ===================== =======
 
-Both rails carry the whole 403.2 mW of r19, about 576 mA at 0.7 V. The slice's
+Both rails carry the whole 403.2 mW of r21, about 576 mA at 0.7 V. The slice's
 whole run s10 read the same 0.36%. Added up, the worst drops of the two
 levels come to 1.48% on ``VDD`` (0.36% and 1.12%) and 1.77% on ``VSS``
 (0.34% and 1.43%), within the 3%.
@@ -173,7 +173,7 @@ ps (same check).
 Every port budget counts from the mean clock arrival at the block's port
 registers, and the DMA engines, the host interface unit and the AHB-Lite
 master must clock their own registers at that arrival, as seen from the
-block's clock pin. Sign-off r19 gives:
+block's clock pin. Sign-off r21 gives:
 
 ================ ========== ========== ========== ===================================
 clock            SS         TT         FF         port registers, largest offset from the mean
@@ -193,11 +193,11 @@ the pin to the next arrival. The minimum delays of 0 let an input change
 from the arrival on and ask no hold of the receiver beyond it.
 
 Sign-off's slack item gives the worst path of the block and the worst
-output. In r19 these are setup +41.7 ps at SS, inside the block
+output. In r21 these are setup +41.7 ps at SS, inside the block
 (``u_tx_buffer`` to ``u_dispatch``), hold +10.7 ps at FF, also inside,
 output setup +83.7 ps at SS (``scan_out[6]``) and output hold +68.1 ps at
 FF (``inv_done_tag[0]``). The slack of each port group below comes from the
-endpoint list of the same r19 timing reports, setup at SS and hold at FF.
+endpoint list of the same r21 timing reports, setup at SS and hold at FF.
 An output figure is exact. An input figure is the worst endpoint whose
 worst path starts at that group. A path from the group that is not the
 worst at its endpoint is not listed, and it has at least the block's worst
@@ -224,9 +224,9 @@ The request ``ready`` outputs count with their request group, and
 
 ``rst_core_n`` is asynchronous. Its input delay is 0 on the clock edge, and
 it is bounded to one core cycle (833 ps, clock latency ignored) into the
-first synchronizer stage and the test bypass, with no hold check. r19 reads
-+697.6 ps against that bound. In shift mode the same budgets apply with both
-clocks at 10 ns, and r19 reads setup +1,294.9 ps at SS and hold +10.7 ps at
+first synchronizer stage and the test bypass, with no hold check. r21 reads
++670.7 ps against that bound. In shift mode the same budgets apply with both
+clocks at 10 ns, and r21 reads setup +1,294.9 ps at SS and hold +10.7 ps at
 FF. In capture mode (``scan_en`` at 0, ``test_mode`` at 1, both clocks at
 10 ns) the bypass takes ``rst_core_n`` to the core flops, and it is timed as
 a clocked input with the scan ports' budget of 300 / 0 ps and a hold check.

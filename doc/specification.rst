@@ -483,7 +483,8 @@ func mode, in ps. The slice figures are from its sign-off run s12, the worst
 endpoint slack of each group in that run's timing reports (s11 gave the same
 figures on the same layout). The flat figures are the worst path through
 any pin of the group on all eight slices, from the project's flat timing on
-the layout of the top runs r15 and r16 (``make flat-timing``).
+the layout of the top runs r15 and r16 (``make flat-timing``). The same
+figures came again on the layout of r20.
 
 ========================== === ================= ================= ========================== ============= ===============
 group                      dir delay max (ns)    delay min (ns)    what the top must deliver  slice, s12    flat

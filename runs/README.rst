@@ -26,6 +26,7 @@ s11   release run        frozen       +7.9     0      +7.9      n/a        0    
 s12   whole sign-off     frozen       +7.9     0      +7.9      n/a        0     3,726 um2    README (this file)
 s13   release run        frozen       +7.9     0      +7.9      n/a        0     3,726 um2    release_1_0.rst
 s14   release run        frozen       +7.9     0      +7.9      n/a        0     3,726 um2    release_1_0.rst
+s15   release run        frozen       +7.9     0      +7.9      n/a        0     3,726 um2    release_1_0.rst
 ===== ================== ============ ======== ====== ========= ========== ===== ============ ===============================
 
 "s.e." is the RTL with the fill and walk pin registers on a plain enable
@@ -62,6 +63,7 @@ r17   whole sign-off     routed (s12)     +41.7    0          +10.7    284 edges
 r18   release run        routed (s13)     +41.7    0          +10.7    284 edges       0      2,879 um2            release_1_0.rst
 r19   release run        routed (s14)     +41.7    0          +10.7    284 edges       0      2,879 um2            release_1_0.rst
 r20   whole sign-off     routed (s14)     +41.7    0          +10.7    284 edges       0      2,879 um2            timing_exceptions.rst
+r21   release run        routed (s15)     +41.7    0          +10.7    284 edges       0      2,879 um2            release_1_0.rst
 ===== ================== ================ ======== ========== ======== =============== ====== ==================== =====================
 
 The top's WNS at placement (t1 to t3) is the worst slice crossing against its
@@ -97,14 +99,20 @@ With that entry taken out, crossings passed in a run of its own, and every
 other check of r16 passed. r17
 is the first whole run of the top on this layout. s13 and r18 are the
 release run of commit 0bd433e, and s14 and r19 the release run of commit
-473eee6, which is release 1.0 (release_1_0.rst).
+473eee6, which was release 1.0 until r21 (release_1_0.rst).
 
 r20 is the first whole run of the top with the capture mode, recorded, on
-the top rebuilt at commit 3427891. There the ECO round also buffered three
-capture hold endpoints (timing_exceptions.rst, section Capture mode). Its
+the top rebuilt at commit 3427891. There the ECO round also took the
+capture mode's hold endpoints, which added one hold buffer in front of
+``u_core_reset.first_stage`` (timing_exceptions.rst, section Capture mode).
+The two scan inputs that it also listed were already in the round's own
+list. Its
 figures equal r19's but for the exception and endpoint counts (23 over 476
 endpoints, 28,807 timed endpoints), the cell area (2,879.2 um2) and 20,521
 placed cells.
+
+s15 and r21 are the release run of commit e055260, which is release 1.0
+since then.
 
 ====================== ============ ============
 figure                 r14          r15, r16

@@ -175,6 +175,12 @@ over a third of the die, so most of the top is still unchecked. The slice
 count by the same method is not reliable, because many slice windows lie
 over the SRAMs, whose cells carry no shapes.
 
+Two more top draws on the same layout (``--seed 4`` and ``--seed 5``, 7 jobs
+each, side by side, 32 minutes) also passed with no judged violation. By
+the same count the five top draws cover 1,004 distinct windows, about 45% of
+the die. The count runs low, since a single draw of 442 windows maps to
+only 405 to 420 places, so the true cover is somewhat larger.
+
 After the release run
 ---------------------
 
@@ -214,3 +220,52 @@ In the hand-off check the view and the block now agree within -9.3 to
 +7.9 ps at SS and -6.0 to +5.3 ps at FF on all 1,204 port checks,
 ``rst_fab_n`` included. The DRC draws of the section above were made on
 this same layout.
+
+Capture mode and the release run of commit e055260
+--------------------------------------------------
+
+The top's sign-off now has a capture mode, in which the reset bypass makes
+``rst_core_n`` a clocked input (timing_exceptions.rst, section Capture
+mode). Its first timing read +3.5 ps of hold at FF into
+``u_core_reset.first_stage``, so the ECO round now also takes the capture
+mode's hold endpoints and put one BUFx2 in front of that flop. Nothing
+else in the layout moved. r20 ran the whole top on the rebuilt layout and
+recorded its figures, since the capture mode raised the counts of
+exceptions, excepted endpoints and timed endpoints.
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8`` then ran in a fresh clone of
+commit e055260, in 71 minutes. This is release 1.0:
+
+::
+
+    SIGNOFF PASS vdtlb_slice: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+    SIGNOFF PASS vdtlb_top: 30 passed; not applicable: frozen, antenna,
+    rebuilt, faults
+
+Both DEFs are identical to those that r20 judged, and the slice's to s14's.
+The record check passed at both levels. Every own check passed, flat timing
+now in three modes, and every fault case failed on its item.
+
+=============================== ============================ ============================
+figure                          r19 (commit 473eee6)         r21 (commit e055260)
+=============================== ============================ ============================
+modes timed at the top          func, shift                  func, shift, capture
+setup slack, SS                 +41.7 ps                     +41.7 ps
+hold slack, FF                  +10.7 ps                     +10.7 ps in each mode
+``rst_core_n`` to first stage   not timed in capture         not among the ten worst
+(capture, FF)                                                (tenth +18.6 ps); +15.8 ps
+                                                             in our own session
+exceptions, endpoints           21, 318                      23, 476
+timed endpoints                 19,204                       28,807
+placed cells, cell area         20,520, 2,879.1 um2          20,521, 2,879.2 um2
+IR drop, VDD / VSS              1.12% / 1.43%                1.12% / 1.43%
+bench time, 12 runs             32.0 s                       31.7 s
+flat setup / hold               +33.8 / +8.2 ps              +33.8 / +8.2 ps (each mode)
+DRC                             0 on 442 of 2,208 windows    0 on 442 of 2,208 windows
+=============================== ============================ ============================
+
+The extra DRC draws of the section above were made on the layout of commit
+473eee6, without the new buffer. The release run's own draw covers the new
+layout. The ten-worst figure is from the capture mode's hold report of the
+sign-off run on the same layout, which lists ten paths.

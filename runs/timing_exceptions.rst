@@ -169,7 +169,10 @@ repair had seen the path. The ECO round now takes the capture mode's hold
 endpoints at FF under its 10 ps margin as well. A session of their own lists
 them (``flow/top/capture_hold.tcl``). On the release layout it listed that
 flop (+5.6 ps in the flow's extraction) and two scan inputs of the RX response
-FIFO (+9.3 and +9.7 ps). Each got one BUFx2. Our own capture session on the
+FIFO (+9.3 and +9.7 ps). The round's own list in the flow constraints
+already held those two scan inputs, which the earlier rounds had buffered
+too, so the capture mode added one BUFx2, in front of the first stage.
+Placed cells went from 20,520 to 20,521. Our own capture session on the
 rebuilt top reads +15.8 ps into ``u_core_reset.first_stage`` at FF and
 +57.5 ps at SS. In sign-off the worst capture hold path at FF is now the
 func one (+10.7 ps), and ``rst_core_n`` is not among the ten worst, of which
