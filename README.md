@@ -82,12 +82,13 @@ Closed:
   (`flow/top/pin_plan.txt`), each held by the floorplan check with a fault
   case.
 - Hold margin: +10.7 ps at the top and +7.9 ps in the slice in sign-off,
-  +8.2 ps flat, against an aim of +5 ps.
+  +8.2 ps flat, against an aim of +5 ps. IR drop at the top: 1.43%, against
+  an aim of 1.8%.
 - Capture mode at the top (`scan_en` low, `test_mode` high, 10 ns), in which
   `rst_core_n` passes the reset bypass as a clocked input. Its first timing
   read +3.5 ps of hold into the first synchronizer stage, which the ECO
-  round now buffers ([runs/timing_exceptions.rst](runs/timing_exceptions.rst)). IR drop at the top: 1.43%, against
-  an aim of 1.8%.
+  round now buffers
+  ([runs/timing_exceptions.rst](runs/timing_exceptions.rst)).
 - The project's own checks: flat timing with the worst crossing of each
   slice port group, flat clock insertion and skew at SS and FF, SLVT share,
   scan flush through all 18 chains, the floorplan and scan targets, a
@@ -111,8 +112,8 @@ Open:
   2,208 windows and 48 of the slice's 238 in a run. Four more draws at the
   top and one at the slice also passed. The top's five draws cover about
   1,000 windows by our own count, and were made on the layout of commit
-  473eee6, before the capture hold buffer, so about half of the
-  die was not checked ([runs/release_1_0.rst](runs/release_1_0.rst)).
+  473eee6, before the capture hold buffer, so about half of the die was
+  not checked ([runs/release_1_0.rst](runs/release_1_0.rst)).
 - The slice's one surviving control mutant (#106) changes no slice output.
   Our own property checks prove this (`make formal-mutant-106`,
   [runs/slice_mutant_106.rst](runs/slice_mutant_106.rst)), but the sign-off
