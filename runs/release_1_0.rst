@@ -269,3 +269,7 @@ The extra DRC draws of the section above were made on the layout of commit
 473eee6, without the new buffer. The release run's own draw covers the new
 layout. The ten-worst figure is from the capture mode's hold report of the
 sign-off run on the same layout, which lists ten paths.
+
+A CI trial from a fresh clone of commit 151134e (``bash .ci/run`` with
+``THREADS=8`` and a new, empty ``HOME``) gave 16 passed and 0 failed in 16
+minutes, the top's early sign-off with the capture mode included.
