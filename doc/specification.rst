@@ -152,6 +152,43 @@ Because rows hold full page numbers, a walk step compares the row with the
 descriptor directly and needs no index arithmetic. A 1 GB entry keeps
 ``va[35:18]``, ``pasid``, ``fn``, ``pa[39:18]``, ``perm`` and its valid bit.
 
+SRAM clocks
+-----------
+
+Each SRAM has a clock gate of its own, placed beside its clock pin, with
+``scan_en`` on its test enable. The gate's enable also drives the SRAM's chip
+enable. It is computed in S0 and is high only when the SRAM is written, or
+read for a row that holds a valid entry:
+
+=========== ========================================== =========================
+SRAM        read, when the S0 op is                     written, when the S0 op is
+=========== ========================================== =========================
+4 KB way w  a lookup, a walk step or a 4 KB probe, and  a fill write to way w
+            valid bit w of the set is set
+victim      a lookup, a walk step of the wide side or   a move into the victim
+            a 4 KB probe, and either valid bit of the   bank
+            row is set
+2 MB        a lookup, a walk step of the wide side or   a 2 MB fill write
+            a 2 MB probe, and either valid bit of the
+            row is set
+=========== ========================================== =========================
+
+The valid bits are the ones that S1 will compare: the bank state's flops for
+the S0 set, with the clears of the op in S1 applied when it is in the same
+set. A fill write never shares S0 with a read, and it sets its valid bit at
+the end of that cycle, so the next read of the set sees it. In S1 every use of
+a row is qualified by the same valid bits. A match and a walk clear need the
+way's valid bit, a fill evicts a 4 KB way only when all four are valid, and
+the half of a wide row that a fill keeps is written back as read. When that
+half is not valid, it gets whatever the SRAM's output last held, and it stays
+invalid. A row that was not read therefore never reaches a response or a
+state bit.
+
+In the workload of the power check (``+test=random_mixed``) the 4 KB ways are
+clocked in 18% to 24% of the cycles, the victim bank in 21% and the 2 MB bank
+in 12%. Without the valid bits in the enable, the 4 KB ways would be clocked
+in 92% of the cycles, because invalidation walks and lookups keep them busy.
+
 Tree pseudo-LRU
 ---------------
 
@@ -200,7 +237,7 @@ cycle S0 takes, in this order, the first that applies:
 2. the write of a fill that has been probed;
 3. the next walk step, while a walk is active;
 4. the probe of a fill that is waiting;
-5. nothing, with every SRAM disabled.
+5. nothing, with every SRAM clock stopped.
 
 The top never sends two lookups to one slice in the same cycle. If it did,
 the slice would take the ``lka_`` lookup and drop the ``lkb_`` one.

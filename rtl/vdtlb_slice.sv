@@ -211,17 +211,39 @@ module vdtlb_slice
   assign s0_compare_gb = take_lookup | (take_probe & (fill_size == SIZE_1G));
 
   // SRAMS
+  // Each SRAM has a clock gate of its own, open only in the cycles that write it or read a row
+  // with a valid entry. Every use of a row in S1 is qualified by the valid bits that the bank
+  // state registers from the same S0 read, so a row that was not read is never used. The enable
+  // also drives the SRAM's chip enable.
   // Row bits 127:109 of every entry are written as zero and never read.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0][ROW_BITS-1:0] read_4k;
   logic [2*ROW_BITS-1:0]    read_victim;
   logic [2*ROW_BITS-1:0]    read_2m;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]               s0_valid_4k;
+  logic [1:0]               s0_valid_victim;
+  logic [1:0]               s0_valid_2m;
+  logic [3:0]               sram_enable_4k;
+  logic [3:0]               sram_clock_4k;
+  logic                     sram_enable_victim;
+  logic                     sram_clock_victim;
+  logic                     sram_enable_2m;
+  logic                     sram_clock_2m;
 
   for (genvar way = 0; way < 4; way++) begin : g_way
+    assign sram_enable_4k[way] = (s0_read_4k & s0_valid_4k[way]) | fill_write_4k[way];
+
+    vdtlb_clock_gate u_sram_gate (
+      .clk         (clk_core),
+      .enable      (sram_enable_4k[way]),
+      .test_enable (scan_en),
+      .gated_clk   (sram_clock_4k[way])
+    );
+
     vdtlb_sram_256x128 u_sram (
-      .clk        (clk_core),
-      .enable     (s0_read_4k | fill_write_4k[way]),
+      .clk        (sram_clock_4k[way]),
+      .enable     (sram_enable_4k[way]),
       .write      (fill_write_4k[way]),
       .address    (s0_set_4k),
       .write_data (fill_row_4k),
@@ -229,18 +251,35 @@ module vdtlb_slice
     );
   end
 
+  assign sram_enable_victim = (s0_read_victim & (|s0_valid_victim)) | fill_move;
+  assign sram_enable_2m = (s0_read_2m & (|s0_valid_2m)) | fill_write_2m;
+
+  vdtlb_clock_gate u_sram_gate_victim (
+    .clk         (clk_core),
+    .enable      (sram_enable_victim),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clock_victim)
+  );
+
   vdtlb_sram_64x256 u_sram_victim (
-    .clk        (clk_core),
-    .enable     (s0_read_victim | fill_move),
+    .clk        (sram_clock_victim),
+    .enable     (sram_enable_victim),
     .write      (fill_move),
     .address    (s0_set_4k[5:0]),
     .write_data (fill_row_victim),
     .read_data  (read_victim)
   );
 
+  vdtlb_clock_gate u_sram_gate_2m (
+    .clk         (clk_core),
+    .enable      (sram_enable_2m),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clock_2m)
+  );
+
   vdtlb_sram_64x256 u_sram_2m (
-    .clk        (clk_core),
-    .enable     (s0_read_2m | fill_write_2m),
+    .clk        (sram_clock_2m),
+    .enable     (sram_enable_2m),
     .write      (fill_write_2m),
     .address    (s0_set_2m),
     .write_data (fill_row_2m),
@@ -386,6 +425,7 @@ module vdtlb_slice
     .s0_set     (s0_set_4k),
     .s1_set     (s1_set_4k),
     .s1_update  (s1_lookup | s1_walk),
+    .s0_valid   (s0_valid_4k),
     .s1_valid   (valid_4k),
     .s1_tree    (tree_4k),
     .s1_clear   (clear_4k),
@@ -407,6 +447,7 @@ module vdtlb_slice
     .s0_set     (s0_set_4k[5:0]),
     .s1_set     (s1_set_4k[5:0]),
     .s1_update  (s1_lookup | s1_walk),
+    .s0_valid   (s0_valid_victim),
     .s1_valid   (valid_victim),
     .s1_tree    (tree_victim),
     .s1_clear   (clear_victim),
@@ -428,6 +469,7 @@ module vdtlb_slice
     .s0_set     (s0_set_2m),
     .s1_set     (s1_set_2m),
     .s1_update  (s1_lookup | s1_walk),
+    .s0_valid   (s0_valid_2m),
     .s1_valid   (valid_2m),
     .s1_tree    (tree_2m),
     .s1_clear   (clear_2m),

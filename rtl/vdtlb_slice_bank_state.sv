@@ -10,6 +10,7 @@ module vdtlb_slice_bank_state #(
   input  logic [$clog2(SETS)-1:0] s0_set,
   input  logic [$clog2(SETS)-1:0] s1_set,
   input  logic                    s1_update,     // lookup or walk step in S1
+  output logic [WAYS-1:0]         s0_valid,      // valid bits that S1 will see
   output logic [WAYS-1:0]         s1_valid,
   output logic [WAYS-2:0]         s1_tree,
   input  logic [WAYS-1:0]         s1_clear,      // walk step clears
@@ -58,6 +59,7 @@ module vdtlb_slice_bank_state #(
   // passed on. Any other op in S1 leaves this register stale after a fill write, and the flops
   // are read instead. A fill write in S0 reads nothing in S1.
   assign s1_valid_after = s1_valid & ~s1_clear;
+  assign s0_valid = (s1_update && s0_set == s1_set) ? s1_valid_after : valid_rows[s0_set];
   assign s1_tree_after = s1_touch ? ((s1_tree & ~s1_path) | (s1_value & s1_path)) : s1_tree;
 
   always_ff @(posedge clk) begin
@@ -65,10 +67,10 @@ module vdtlb_slice_bank_state #(
       s1_valid <= '0;
       s1_tree <= '0;
     end else if (s1_update && s0_set == s1_set) begin
-      s1_valid <= s1_valid_after;
+      s1_valid <= s0_valid;
       s1_tree <= s1_tree_after;
     end else begin
-      s1_valid <= valid_rows[s0_set];
+      s1_valid <= s0_valid;
       s1_tree <= tree_rows[s0_set];
     end
   end

@@ -40,3 +40,30 @@ Changes after the freeze
 
 The two bench cases that the models asked for are now written
 (``+test=race`` and ``+test=pages`` of the top bench) and found no fault.
+
+- Release 1.1 gives each slice SRAM a clock gate of its own. The reason is
+  the power report of the release 1.0 slice sign-off (s15, 49.13 mW). The six
+  SRAMs took 40.65 mW of it. 20.0 mW is the power that the limits state for
+  them, and the other 20.65 mW is their clock pin energy of 1.345 pJ on each
+  edge, paid in every cycle because each SRAM was clocked from the tree.
+  Two versions of the enable were timed and measured with the sign-off's
+  power check on the workload (``+test=random_mixed +seed=1``):
+
+  ==================================== ========= ============== ============
+  enable                               power     SRAM clock     setup, hold
+                                                 duty, 4 KB     at sign-off
+  ==================================== ========= ============== ============
+  none (release 1.0, s15)              49.13 mW  100%           +7.9, +7.9
+  every read or write cycle (run cg1)  45.88 mW  92.3%          +8.4, +7.7
+  reads of rows with a valid entry,    32.94 mW  18.2 to 23.5%  +14.2, +8.4
+  and writes (run cg2)
+  ==================================== ========= ============== ============
+
+  The first version keeps every read of release 1.0 and missed the 42 mW aim,
+  because invalidation walks and lookups keep the 4 KB ways busy in 92% of
+  the workload's cycles. The second version reads a way, or a 64x256 row,
+  only when the bank state holds a valid entry there, since a row without
+  one is never used in S1. It is the one that was kept. The slice has 22,574
+  synthesized cells against 21,924 before. The outline and the ports are
+  unchanged, and the top RTL is unchanged. The specification gives the enable
+  under Slice storage.

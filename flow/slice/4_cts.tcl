@@ -11,24 +11,33 @@ load_session_settings
 # and mostly on M5, so its estimate takes M5.
 set_wire_rc -clock -layer M5
 
-# SRAM CLOCK PINS
-# The tree builder gives macros a tree of their own, which clocks them well before the flops and costs
-# hold buffers at every SRAM input. Their clock pins leave the net here and join the register tree below.
+# SRAM CLOCK GATES
+# The tree builder gives a gate that clocks only a macro a tree of its own, which clocks the SRAM well
+# before the flops and costs hold buffers at every SRAM input. The SRAM gates leave the clock net here
+# and join the register tree below.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set sram_clocks {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     set clock_pin [$inst findITerm clk]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-        error "4_cts: [$inst getName] has no connected clock pin"
+    set gate NULL
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+        foreach iterm [[$clock_pin getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set gate [$iterm getInst]
+            }
+        }
     }
-    lappend sram_clocks [$inst getName]
-    $clock_pin disconnect
+    if {$gate eq "NULL"} {
+        error "4_cts: [$inst getName] has no clock gate of its own on its clock pin"
+    }
+    dict set sram_gates [$gate getName] [$inst getName]
+    [$gate findITerm CLK] disconnect
 }
-puts "4_cts: [llength $sram_clocks] SRAM clock pins taken off the clock net"
+puts "4_cts: [dict size $sram_gates] SRAM clock gates taken off the clock net"
 
 # CLOCK GATES ON PIN ENABLES
 # A gate whose enable comes straight from an input pin (iv_start, fl_valid) is clocked high in the tree,
@@ -56,9 +65,10 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_SL -max_skew 30 -max_slew 55
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the net that feeds the nearest
-# ungated leaf buffer, so that it sits at the depth of the register leaves. A leaf behind a clock gate
-# would stop the SRAM clock with its registers.
+# Each SRAM gate is placed beside its SRAM's clock pin and fed from the net that feeds the nearest
+# ungated leaf buffer, so that the SRAM is clocked at the depth of the register leaves. A leaf behind
+# another gate would stop the SRAM clock with its registers. The gate drives 25 fF of clock pin and
+# becomes an ICGx4 in SLVT, close to the delay of the leaf buffers.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -102,8 +112,10 @@ if {![llength $leaf_drivers]} {
     error "4_cts: the register tree has no ungated leaf buffer"
 }
 
-foreach name $sram_clocks {
-    set clock_pin [[$block findInst $name] findITerm clk]
+set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
+dict for {gate_name sram_name} $sram_gates {
+    set gate [$block findInst $gate_name]
+    set clock_pin [[$block findInst $sram_name] findITerm clk]
     lassign [centre_of [$clock_pin getBBox]] x y
     set nearest {}
     foreach driver $leaf_drivers {
@@ -114,16 +126,12 @@ foreach name $sram_clocks {
             set nearest_distance $distance
         }
     }
-    set feed [[$nearest findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_sram_[regsub -all {\W} $name _]"]
-    set leaf [odb::dbNet_create $block "clknet_sram_[regsub -all {\W} $name _]"]
-    $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $leaf
-    $clock_pin connect $leaf
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "4_cts: %s clocked by %s, on the feed of %s %.1f um away" $name [$buffer getName] \
+    $gate swapMaster $gate_master
+    [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts [format "4_cts: %s clocked by %s, on the feed of %s %.1f um away" $sram_name $gate_name \
         [$nearest getName] [expr {double($nearest_distance) / $dbu}]]
 }
 global_connect
