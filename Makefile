@@ -37,6 +37,7 @@ signoff-top:
 	signoff run signoff/vdtlb_top.toml --release -j $(SIGNOFF_JOBS)
 
 own-checks: floorplan-check floorplan-check-fault xcheck xcheck-fault order-check order-check-fault slice-equivalence \
-	flat-timing clock-tree slvt-share measure-faults handoff-check handoff-check-fault formal-mutant-106
+	flat-timing clock-tree slvt-share measure-faults handoff-check handoff-check-fault formal-mutant-106 \
+	sram-gate-check sram-gate-check-fault
 	$(MAKE) scan-flush SCAN_LEVEL=slice
 	$(MAKE) scan-flush SCAN_LEVEL=top
