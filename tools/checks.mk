@@ -340,3 +340,80 @@ order-check-fault:
 	@grep -q 'ORDER: .* sees iv_start at edge ' $(ORDER_FAULT_BUILD)/run.log || \
 		{ echo "FAIL order-check-fault: the run failed, but not on the walk order"; exit 1; }
 	@echo "PASS order-check-fault"
+
+# SRAM CLOCK GATES
+# The slice testbench runs unchanged on the routed netlist, once for each plusarg set of its sign-off
+# list, with the checkers of tests/sram_gate/ bound into the slice and into the SRAM models. The cells
+# keep the kit's models, with LVT and SLVT copies made as for the scan flush. The run that asks Verilator
+# for a random power-up state gets the simulator's random two-state start in the slice.
+SRAM_GATE_BUILD := $(MEASURE_BUILD)/sram_gate
+SRAM_GATE_FAULT_BUILD := $(MEASURE_BUILD)/sram_gate_fault
+SRAM_GATE_NETLIST ?= $(abspath build/slice/vdtlb_slice.v)
+SRAM_GATE_CHECKER := tests/sram_gate/vdtlb_sram_gate_pkg.sv tests/sram_gate/vdtlb_sram_pin_check.sv \
+	tests/sram_gate/vdtlb_sram_gate_check.sv
+SRAM_GATE_FAULTS := sram_gate_late_enable sram_gate_skip_reread
+SRAM_GATE_FAULT_RUN := +test=random_mixed +seed=1
+SRAM_GATE_RANDOM_START := --two-state-module vdtlb_slice --two-state=random:
+
+.PHONY: sram-gate-check sram-gate-check-fault
+
+# $(1) key of the bench entry in designs/vdtlb_slice.json
+define sram_gate_bench
+python3 -c 'import json, sys; print(*json.load(open("designs/vdtlb_slice.json"))["bench"][sys.argv[1]], sep="\n")' $(1)
+endef
+
+# $(1) folder that stands in for rtl/
+define sram_gate_rtl
+python3 -c 'import json, sys; print(*[sys.argv[1] + name[3:] for name in json.load(open("designs/vdtlb_slice.json"))["files"]], sep="\n")' $(1)
+endef
+
+sram-gate-check: $(SRAM_GATE_NETLIST)
+	@rm -rf $(SRAM_GATE_BUILD)
+	@mkdir -p $(SRAM_GATE_BUILD)
+	@python3 tests/scan/flavor_models.py $(SCAN_CELL_DIR)/asap7sc7p5t_*_RVT_TT_*.v $(SCAN_CELL_DIR)/empty.v \
+		--out $(SRAM_GATE_BUILD)/asap7_cells.v > $(SRAM_GATE_BUILD)/models.log
+	@{ $(call sram_gate_bench,files); printf '%s\n' -v $(SRAM_GATE_BUILD)/asap7_cells.v $(SRAM_GATE_NETLIST) \
+		$(SRAM_GATE_CHECKER); } > $(SRAM_GATE_BUILD)/files.f
+	@$(call sram_gate_bench,plusargs) > $(SRAM_GATE_BUILD)/plusargs.txt
+	@number=0; while read -r plusargs; do \
+		number=$$((number + 1)); \
+		log=$(SRAM_GATE_BUILD)/run_$$(printf '%02d' $$number).log; \
+		start=; case "$$plusargs" in *+verilator+rand+reset+*) start="$(SRAM_GATE_RANDOM_START)$$number";; esac; \
+		echo "$$plusargs" > $$log; \
+		$(POPPY_SIM) $$start -f $(SRAM_GATE_BUILD)/files.f --top vdtlb_slice_tb $$plusargs >> $$log 2>&1; \
+		echo "exit $$?" >> $$log; \
+	done < $(SRAM_GATE_BUILD)/plusargs.txt
+	@python3 tests/sram_gate/summary.py $(SRAM_GATE_BUILD)/run_*.log | tee $(SRAM_GATE_BUILD)/summary.txt; \
+	grep -q '^PASS sram-gate-check' $(SRAM_GATE_BUILD)/summary.txt
+
+# Each patch breaks the SRAM gates of a copy of the RTL. sram_gate_late_enable registers the enable of
+# every gate, so the clock comes one edge after its chip enable. sram_gate_skip_reread keeps a 4 KB way's
+# gate and chip enable low for a read of the set that the way read last, with no write since, which the
+# testbench cannot see because the SRAM output still holds that row. The run must pass on the clean RTL
+# and fail on the first lookup after idle with each patch.
+sram-gate-check-fault:
+	@rm -rf $(SRAM_GATE_FAULT_BUILD)
+	@mkdir -p $(SRAM_GATE_FAULT_BUILD)
+	@{ $(call sram_gate_rtl,rtl); $(call sram_gate_bench,files); \
+		printf '%s\n' -v $(SCAN_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SRAM_GATE_CHECKER); } > $(SRAM_GATE_FAULT_BUILD)/clean.f
+	@$(POPPY_SIM) -f $(SRAM_GATE_FAULT_BUILD)/clean.f --top vdtlb_slice_tb $(SRAM_GATE_FAULT_RUN) \
+		> $(SRAM_GATE_FAULT_BUILD)/clean.log 2>&1; \
+	grep -q '^PASS sram_gate' $(SRAM_GATE_FAULT_BUILD)/clean.log && \
+	grep -Eq '^SRAM GATE: first lookup after idle: [1-9][0-9]* cases, 0 failures' $(SRAM_GATE_FAULT_BUILD)/clean.log || \
+		{ echo "FAIL sram-gate-check-fault: the clean RTL does not pass with cases, so the faults prove nothing"; exit 1; }
+	@for fault in $(SRAM_GATE_FAULTS); do \
+		folder=$(SRAM_GATE_FAULT_BUILD)/$$fault; \
+		mkdir -p $$folder; \
+		cp -r rtl $$folder/rtl; \
+		patch -s -p1 -d $$folder < tests/cases/$$fault.patch || \
+			{ echo "FAIL sram-gate-check-fault: tests/cases/$$fault.patch no longer applies to rtl/"; exit 1; }; \
+		{ $(call sram_gate_rtl,$$folder/rtl); $(call sram_gate_bench,files); \
+			printf '%s\n' -v $(SCAN_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SRAM_GATE_CHECKER); } > $$folder/files.f; \
+		if $(POPPY_SIM) -f $$folder/files.f --top vdtlb_slice_tb $(SRAM_GATE_FAULT_RUN) > $$folder/run.log 2>&1; then \
+			echo "FAIL sram-gate-check-fault: the run passed $$fault"; exit 1; fi; \
+		echo "$$fault:"; \
+		grep -E '^SRAM GATE: [^:]+: [0-9]+ cases|^BENCH' $$folder/run.log; \
+		grep -Eq '^SRAM GATE: first lookup after idle: [0-9]+ cases, [1-9][0-9]* failures' $$folder/run.log || \
+			{ echo "FAIL sram-gate-check-fault: $$fault failed, but not on the first lookup after idle"; exit 1; }; \
+	done
+	@echo "PASS sram-gate-check-fault"
