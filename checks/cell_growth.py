@@ -7,11 +7,12 @@ import sys
 GROUPS = [
     ("from synthesis", ["kept as synthesized", "scan twins", "resized by repair"]),
     ("added by the layout", ["port buffers", "slice crossing repeaters", "hold buffers", "clock tree",
-                             "scan lockup", "tie cells", "timing repair", "other"]),
+                             "scan lockup", "tie cells", "spare cells", "timing repair", "other"]),
     ("physical only", ["taps and endcaps", "fill and decap"]),
     ("macros", ["slices"]),
 ]
 REPAIR_NAMES = re.compile(r"^(rebuffer|split|load_slew|max_length|max_cap|gain|clone)\d")
+SPARE_NAMES = re.compile(r"^spare_\d+_")
 
 
 def fail(message):
@@ -237,6 +238,8 @@ def added_kind(layout, cell):
         return "clock tree"
     if name.startswith("scan_lockup"):
         return "scan lockup"
+    if SPARE_NAMES.match(name):
+        return "spare cells"
     if macro.kind.startswith("CORE TIE"):
         return "tie cells"
     if macro.repeater:

@@ -390,10 +390,11 @@ proc trace_chain {index} {
     }
 }
 
+# Spare flops are tied off and kept out of the chains on purpose.
 proc all_flops {} {
     set flops {}
     foreach inst [$::block getInsts] {
-        if {[is_flop [$inst getMaster]]} {
+        if {[is_flop [$inst getMaster]] && ![string match spare_* [$inst getName]]} {
             lappend flops [$inst getName]
         }
     }

@@ -162,10 +162,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous [output_net $inst]
     }
 
+    # The port had a tie behind it, so it has no port buffer yet. It gets one beside it, as every other
+    # switching output has.
     set out_port [$block findBTerm scan_out\[$chain\]]
     set old_net [$out_port getNet]
     $out_port disconnect
-    $out_port connect $previous
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "output_scan_out_$chain"]
+    [$port_buffer findITerm A] connect $previous
+    [$port_buffer findITerm Y] connect $port_net
+    $out_port connect $port_net
+    $port_buffer setLocation {*}[lmap value $out_point {expr {int($value * $dbu)}}]
+    $port_buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells output_scan_out_$chain]
     if {$old_net ne "NULL" && $old_net ne $previous} {
         remove_dangling $old_net
     }
@@ -206,6 +215,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
         incr walked
         set net [[[lindex $next 0] findITerm QN] getNet]
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getName] eq "output_scan_out_$chain"} {
+            set net [[[$iterm getInst] findITerm Y] getNet]
+        }
     }
     set ends [lmap bterm [$net getBTerms] {$bterm getName}]
     if {"scan_out\[$chain\]" ni $ends || $walked != [lindex $chain_lengths $chain]} {

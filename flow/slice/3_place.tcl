@@ -11,6 +11,11 @@ repair_design
 # TIMING REPAIR
 repair_timing -setup -setup_margin 0
 
+# SPARE CELLS
+# A grid of 8 by 6 points over the die. The points on the rows take a group each.
+set spare_areas {{0 0 162.648 139.32 8 6}}
+source flow/common/spare_cells.tcl
+
 # LEGAL PLACEMENT
 detailed_placement
 improve_placement

@@ -64,6 +64,11 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# SLICE CROSSINGS
+# The broadcast trunks and the response return are buffered to a plan before any repair.
+source [file dirname [info script]]/crossings.tcl
+global_connect
+
 # SLICE BUDGETS
 # Repair aims at the slice budgets, 30 ps inside them for the wires of routing, and not at the slice
 # timing view, whose clock latency no tree matches yet. The timer takes the uncertainty, latency and
@@ -87,19 +92,29 @@ puts [format "budgets: %d slice inputs and %d slice outputs held to %.0f ps" [ll
     [llength $budget_outputs] $repair_budget]
 
 # REPAIR
-# The broadcast buses run up to 500 um along the spine with eight loads of about 13 fF. Nets are cut
-# at 100 um with a third of the slew limit in hand before timing repair, which may then choose among
-# all buffers. Cell area counts for little in a spine that is a tenth full. The slews left after timing
-# repair are mended at a cut of 180 um, since a finer cut there adds buffers that no timing repair sees.
+# The planned crossings are kept out of repair, which mends the other nets with a third of the slew
+# limit in hand and cuts their wires at the width of a slice column.
 repair_reach -disable_buffer_pruning 1 -effort high
-repair_design -max_wire_length 100 -slew_margin 30
+repair_design -max_wire_length 172 -slew_margin 30
 repair_timing -setup -skip_pin_swap
-repair_design -max_wire_length 180
+repair_design -max_wire_length 172
+
+# SPARE CELLS
+# A grid of 9 by 2 points along the spine and of 1 by 2 in the centre channel, where the fabric logic
+# sits. The other channels hold no logic.
+set spare_areas {{2.16 143.64 681.696 173.88 9 2} {333.72 173.88 349.92 313.2 1 2}}
+source [file dirname [info script]]/../common/spare_cells.tcl
 
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Later repair moves cells for timing and may drag a planned repeater off its column, so the plan is
+# held where the legalizer put it.
+foreach name $planned_buffers {
+    [$block findInst $name] setPlacementStatus FIRM
+}
 
 # Repair buffers come without supply connections.
 global_connect

@@ -23,9 +23,15 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_SL -max_skew 40 -max_slew 55
 global_connect
 
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+
+# SCAN CHAINS BY LEAF
+estimate_parasitics -placement
+source [file dirname [info script]]/restitch_chains.tcl
+
 # CONSTRAINTS WITH THE TREE
 # The port budgets count from the mean register arrival, which the SDC reads once the tree is there.
-set ::clock_tree_built 1
 read_checked_sdc constraints/vdtlb_top.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

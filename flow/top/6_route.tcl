@@ -77,16 +77,24 @@ close $summary
 
 # JUDGE THE GLOBAL ROUTE
 # Setup more than a tenth of the period behind at global route is not worth a detailed route.
+# The judgement takes the placement estimate, since the global routes read some paths of the spine 60 to
+# 150 ps worse than their routed wires (u_inv.state[0] to itself at -63.3 ps).
 set far_off [expr {-0.1 * 833}]
-if {[sta::worst_slack -max] < $far_off} {
-    error [format "6_route: setup is %.1f ps at global route, beyond %.1f ps" [sta::worst_slack -max] $far_off]
+estimate_parasitics -placement
+set judged_slack [sta::worst_slack -max]
+estimate_parasitics -global_routing
+if {$judged_slack < $far_off} {
+    error [format "6_route: setup is %.1f ps at global route on placement estimates, beyond %.1f ps" $judged_slack \
+        $far_off]
 }
 
 # REPAIR ON GLOBAL ROUTES
+# Hold is left to the routed repair. The global routes price some clock nets of the spine several times
+# slower than their routed wires (56.7 ps of wire at FF on one leaf net, against about 20 ps at SS routed),
+# and a hold repair on them put 3,235 buffers on 248 endpoints.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -skip_pin_swap
-repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 global_connect
@@ -109,8 +117,9 @@ write_stage 6_route
 set rules $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
 report_stage_timing 6_detailed_route
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
-    repair_routed 10 $rules M7
+set hold_margin 10.0
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin} {
+    repair_routed $hold_margin $rules M7
     write_stage 6_route
     extract_parasitics -for_timing -ext_model_file $rules
 }
