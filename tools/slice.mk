@@ -50,7 +50,7 @@ $(SLICE_STAMPS)/floorplan.sha: $(SLICE_BUILD)/synth.v $(SLICE_SETUP) flow/slice/
 $(SLICE_STAMPS)/global_place.sha: $(SLICE_BUILD)/1_floorplan.odb $(SLICE_SETUP) flow/slice/2_global_place.tcl flow/scan/stitch_chains.tcl $(SLICE_SDC) content-stamp-always
 	$(content_stamp)
 
-$(SLICE_STAMPS)/place.sha: $(SLICE_BUILD)/2_global_place.odb $(SLICE_SETUP) flow/slice/3_place.tcl $(SLICE_SDC) content-stamp-always
+$(SLICE_STAMPS)/place.sha: $(SLICE_BUILD)/2_global_place.odb $(SLICE_SETUP) flow/slice/3_place.tcl flow/common/spare_cells.tcl $(SLICE_SDC) content-stamp-always
 	$(content_stamp)
 
 $(SLICE_STAMPS)/cts.sha: $(SLICE_BUILD)/3_place.odb $(SLICE_SETUP) $(SLICE_REPORTS) flow/slice/4_cts.tcl $(SLICE_SDC) content-stamp-always

@@ -60,14 +60,15 @@ $(TOP_STAMPS)/floorplan.sha: $(TOP_NETLIST) $(TOP_LIBRARIES) flow/top/1_floorpla
 $(TOP_STAMPS)/power.sha: $(TOP_BUILD)/1_floorplan.odb $(TOP_LIBRARIES) flow/top/2_power.tcl content-stamp-always
 	$(content_stamp)
 
-$(TOP_STAMPS)/place.sha: $(TOP_BUILD)/2_power.odb $(TOP_LIBRARIES) flow/top/3_place.tcl flow/top/stitch_chains.tcl $(TOP_SDC) \
+$(TOP_STAMPS)/place.sha: $(TOP_BUILD)/2_power.odb $(TOP_LIBRARIES) flow/top/3_place.tcl flow/top/stitch_chains.tcl flow/top/crossings.tcl \
+		flow/common/spare_cells.tcl $(TOP_SDC) \
 		$(SLICE_LIB) content-stamp-always
 	$(content_stamp)
 
 $(TOP_STAMPS)/timing.sha: $(TOP_BUILD)/3_place.odb $(TOP_LIBRARIES) flow/top/4_timing.tcl $(TOP_SDC) $(SLICE_LIB) content-stamp-always
 	$(content_stamp)
 
-$(TOP_STAMPS)/cts.sha: $(TOP_BUILD)/3_place.odb $(TOP_LIBRARIES) $(TOP_REPORTS) flow/top/5_cts.tcl $(TOP_SDC) \
+$(TOP_STAMPS)/cts.sha: $(TOP_BUILD)/3_place.odb $(TOP_LIBRARIES) $(TOP_REPORTS) flow/top/5_cts.tcl flow/top/restitch_chains.tcl $(TOP_SDC) \
 		$(SLICE_LIB) $(SLICE_FAST_LIB) content-stamp-always
 	$(content_stamp)
 
