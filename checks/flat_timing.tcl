@@ -159,9 +159,11 @@ proc load_flat_design {corner} {
 
 # CLOCKS
 # Sinks are the flops and the SRAM clock pins, with their full names. Clock gates are part of the tree.
+# Spare flops have their clock pins tied off, so they are no sinks of any clock.
 proc clock_sinks {} {
     set sinks {}
     foreach cell [get_cells -hierarchical -filter "ref_name =~ *DFF* || ref_name =~ SDF* || ref_name =~ fakeram*" *] {
+        if {[string match spare_* [lindex [split [get_full_name $cell] /] end]]} continue
         set pin_name [expr {[string match fakeram* [get_property $cell ref_name]] ? "clk" : "CLK"}]
         set pin [get_pins [get_full_name $cell]/$pin_name]
         dict set sinks [get_full_name $pin] $pin
