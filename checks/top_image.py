@@ -20,6 +20,8 @@ UNITS = [
     ("hold buffers", r"^(eco_)?hold\d", "#ff60c0"),
     ("port buffers", r"^(input|output)\d", "#a0ffa0"),
     ("repair buffers", r"^(rebuffer|split|load_slew|max_length|max_cap|gain|clone)\d", "#8c8c8c"),
+    ("slice crossings", r"^(spine|return)_(root|trunk|tap|repeater)\d", "#e0e0a0"),
+    ("spare cells", r"^spare_\d", "#ff8000"),
     ("other logic", r"", "#7a5c3a"),
 ]
 ROWS_COLOUR = "#262626"

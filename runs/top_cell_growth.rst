@@ -190,184 +190,93 @@ What was not checked
 - We did not try a layout with a lighter design repair on the global routes,
   so it is not known how many crossing repeaters could be saved.
 
-Planned slice crossings
------------------------
+Release 1.1
+-----------
 
-The release 1.0 top (slice s15, top r21) counts 20,521 placed cells with
-the command above, 6,032 of them slice crossing repeaters (``load_slew``
-3,771, ``rebuffer`` 2,037, ``max_length`` 224). Placement now buffers the
-crossings to a plan instead (``flow/top/crossings.tcl``, described with its
-wire and repeater derivation in Top layout, under Slice crossings).
-The buffers of timing-driven placement on the crossing nets are removed, each
-broadcast bit gets a root and one trunk each way along the spine with a
-BUFx12f in LVT at most 150 um apart and a tap at each column, and each
-response and status bit gets a tap at its slice pin and repeaters at the
-same spacing. The planned cells and nets are dont_touch and held in place,
-so neither repair in placement nor the one on the global routes adds
-buffers to them. The wire length cut of the placement repair went from 100
-to 172 um for the nets that the plan leaves.
+Three changes went into the layout of release 1.1, each against one class
+of the table above:
 
-The plan placed 2,781 buffers on 318 broadcast bits and 464 return nets.
-The same count on the rebuilt top's ``final.def``:
+- Placement buffers the slice crossings to a plan (``flow/top/crossings.tcl``,
+  with its wire and repeater derivation in the top flow notes, section Slice
+  crossings). The buffers of timing-driven placement on the crossing nets are
+  removed, and each broadcast bit gets a root beside its driver and one trunk
+  each way along the spine, with a BUFx12f in LVT at most 125 um apart and a
+  tap at each column. Each response and status bit gets a tap at its slice
+  pin and repeaters at the same spacing. The nets between planned buffers are
+  kept from repair, and the last net of a response return, which fans out
+  into the top logic, is left to it.
+- The scan chains are stitched again after the clock tree, leaf by leaf
+  (``flow/top/restitch_chains.tcl``). The first stitch walks one bit column
+  across the nine entries of a response FIFO, each behind its own clock gate,
+  so nearly every shift path ran from one gated subtree into another. The
+  leaf changes along the 16 chains fell from about 2,040 to about 300.
+- Hold is repaired on the extracted routes only (top flow notes, section
+  Routing). On one layout the global routes read a leaf clock net of the
+  spine at 56.7 ps of wire at FF, and their hold repair put 3,235 buffers on
+  248 endpoints of the response FIFOs.
+
+The spare cells (300, top flow notes, section Spare cells) are counted in a
+class of their own. The same command on the release 1.0 build (r21) and on
+the build of release 1.1:
 
 ========================== ========= =========
-kind                       r21       planned
+kind                       1.0 (r21) 1.1
 ========================== ========= =========
-kept as synthesized        2,759     2,867
+kept as synthesized        2,759     3,054
 scan twins                 3,388     3,388
-resized by repair          3,135     3,027
+resized by repair          3,135     2,822
 port buffers               623       621
-slice crossing repeaters   6,032     3,013
-hold buffers               1,648     2,373
-clock tree                 235       239
+slice crossing repeaters   6,032     3,575
+hold buffers               1,648     781
+clock tree                 235       237
 scan lockup                1         1
-timing repair              2,700     2,637
-**placed cells**           20,521    18,166
-cell area (um2)            2,879.2   3,092.3
+spare cells                0         300
+timing repair              2,700     2,619
+**placed cells**           20,521    17,398
+cell area (um2)            2,879.2   3,049.3
 ========================== ========= =========
 
-The crossing repeaters fell by 3,019. They are ``spine_tap`` 819,
-``spine_trunk`` 755, ``spine_root`` 318, ``return_tap`` 464,
-``return_repeater`` 425 and 149 ``load_slew`` buffers of repair on crossing
-nets outside the plan, mostly the slice scan outputs (57). A broadcast bit
-from ``u_dispatch`` takes five repeaters and one from ``u_fill`` or
-``u_inv`` seven, against 13 to 16 before. The repair on the global routes
-inserted 1,795 buffers in 1,713 nets, against 4,780 in 4,541 before. The
-cell area rose by 213 um2, since each planned repeater is a BUFx12f.
+The synthesized top is 9,264 cells against 9,282, because synthesis reads
+the new slice's timing view. The crossing repeaters are 2,859 planned
+buffers and 716 that repair added on the last nets of the returns and on the
+slice scan outputs. A broadcast bit from ``u_dispatch`` takes five, and one
+from ``u_fill`` or ``u_inv`` seven, against 13 to 16 before. The cell area
+rose by 170 um2, since every planned repeater is a BUFx12f.
 
-Timing held. From ``reports/8_eco_summary.txt``::
+The hold buffers by the routes that ``--trace "hold buffers"`` lists, summed
+by their endpoint (a route to an SI pin is a shift path, and a route into a
+D pin of ``u_fill`` or ``u_inv`` or from a ``fill_`` or ``inv_`` port is a
+fill or invalidation input):
 
-    ss_wns_ps 11.7
-    ff_hold_wns_ps 10.4
-    slices_into_setup_ss_ps 112.8
-    slices_out_of_setup_ss_ps 58.3
-    slices_into_hold_ff_ps 48.7
-    slices_out_of_hold_ff_ps 68.4
+========================== ========= ========= =========
+hold buffers               1.0 (r21) 1.1       aim
+========================== ========= ========= =========
+shift paths                804       155       100
+fill and invalidation in   809       501       300
+other                      35        125
+========================== ========= ========= =========
 
-At sign-off (``--only timing``, all eight timing checks passing) setup is
-+22.5 ps (func, SS, ``u_tx_buffer.entry[0][48]`` to
-``u_dispatch.tx_credits[2]``) and hold +9.9 ps (FF, a shift path in
-``u_rx_buffer``), against +41.7 and +10.7 ps at release 1.0. The global route
-reads setup into the slices at -40.3 ps, which no repair may mend there,
-while the routed layout reads +112.9 ps on the same paths. Flat timing
-(``make flat-timing``) reads setup +11.7 ps (func, SS) and hold +8.2 ps (FF),
-against +33.8 and +8.2 ps at release 1.0.
+We tried three ways of clocking the fill and invalidation capture flops about
+20 ps early, as the top flow notes describe under Host input clocks. The
+first cut these buffers to 161 on one layout and raised the total to 2,874
+on the next, because the moved gates loaded the tree. The second, which let
+no leaf become later, found no move for ``u_fill.incoming``. The third, with
+a tap buffer of its own for each gate, left the branches that the gates
+left lighter, and setup at global route fell to -116.7 ps. None is in the
+flow, so both hold classes miss their aims and stay open.
 
-Hold buffers rose by 725, and the placed total stays above the 16,500 that
-the whole job aims at. The rise is not on the crossings. After routing the
-top flops at FF spread over 39.3 ps, against 15.5 ps at release, and sit
-6.7 ps after the mean slice register arrival instead of 6.4 ps before it.
-After the clock tree both builds read about 25 ps, so the spread grows in
-the route stage. The late flops hang on the gated trees of the response
-FIFOs at x 150 to 225 um, around the busiest cut of the spine, and the early
-ones lie at the east end. The shift paths in the response FIFOs (962 buffers against
-556) and the port inputs of ``u_fill`` and ``u_inv`` take the most.
+The top flow answers a small change with a wide spread. Between the builds
+of this work, the same scripts with one spacing or one spare grid changed
+gave 16,394 to 19,907 placed cells and 561 to 4,045 hold buffers, and the
+hold repair on the global routes drove most of that spread. The figures above
+are those of the build that release 1.1 repeats at 8 threads.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-- Why the clock spread grows in routing was not found. The planned trunks
-  take tracks on M4 and M6 in the spine (327 and 222 nets at the busiest
-  cut, against 340 and 206 before), which may push clock routes aside.
 - The flow keeps to commands that give no net a layer of its own, so the
   trunks lie on whatever layers the router picks, about a third of their
   length on M2 and M3. On M6 alone their RC would be half as large.
-- Only the timing group of sign-off was run, not layout, DRC or IR drop.
-Clock leaves and host input clocks
-----------------------------------
-
-Both classes of hold buffers are now mended at their cause in the clock tree
-stage, before its first hold repair.
-
-The first stitch of the scan chains follows location only. In the response
-FIFOs it walks one bit column across the nine entries, and every entry has
-its own clock gate and subtree, so nearly every shift path ran from one gated
-subtree into another. ``flow/top/restitch_chains.tcl`` now stitches the
-chains again once the leaves are known. Each chain keeps its flops, its ports,
-its last flop and its fabric part, and the ``clk_core`` flops are walked leaf
-by leaf, from the latest leaf to the earliest. The leaf changes along the 16
-chains fell from 2,045 to 311, and the scan wire stayed at about 11,900 um.
-
-The fill and invalidation inputs needed some 20 ps on every port path even
-with the flops at the mean, and the tree builder had put a delay buffer in
-front of both clock gates. On the estimates of the first hold repair the flops
-were 3.5 ps (``incoming``) and 9.8 ps (``desc``) late. The stage now moves the
-clock gates of ``u_fill.incoming``, ``u_inv.desc`` and ``u_fill.held`` up the
-tree towards a lead of 21 ps at FF, as far as the 41.7 ps that sign-off allows
-any port register at SS permits. From the stage log::
-
-    5_cts: u_fill.u_incoming_gate.u_cell on clkbuf_leaf_4_clk_core (BUFx8_ASAP7_75t_SL),
-        111 flops 21.3 ps before the mean at FF (was -3.5 ps), 37.3 ps from it at SS at most
-    5_cts: u_inv.u_desc_gate.u_cell on clkbuf_leaf_4_clk_core (BUFx12f_ASAP7_75t_SL),
-        80 flops 16.4 ps before the mean at FF (was -9.8 ps), 26.8 ps from it at SS at most
-    restitch_chains: leaf changes on 16 chains from 2045 to 311, 5 repeaters removed
-
-On the final layout the ``incoming`` flops are clocked 21.2 ps and the
-``desc`` flops 19.1 ps before the mean at FF. The same command as above, on
-the release and on the new build:
-
-========================== ========= =========
-kind                       r21       new
-========================== ========= =========
-kept as synthesized        2,759     2,839
-scan twins                 3,388     3,388
-resized by repair          3,135     3,055
-port buffers               623       623
-slice crossing repeaters   6,032     6,643
-hold buffers               1,648     423
-clock tree                 235       233
-scan lockup                1         1
-timing repair              2,700     2,672
-**placed cells**           20,521    19,877
-cell area (um2)            2,879.2   2,813.8
-========================== ========= =========
-
-The hold buffers by the pins that each one reaches:
-
-================================== ========= =========
-hold buffers reaching              r21       new
-================================== ========= =========
-scan inputs only (QN to SI)        802       64
-QN to SI inside the response FIFOs 556       33
-``incoming`` and ``desc`` D pins   688       161
-``u_fill.held`` D pins             28        74
-``inv_done_tag`` outputs           8         23
-other endpoints                    122       101
-================================== ========= =========
-
-By stage, the hold buffers went from 559 to 122 after the clock tree, from
-1,645 to 363 after routing, and the ECO round added 60 against 3. Timing, in
-ps, from the stage summaries, the sign-off timing group and ``make flat-timing``:
-
-================================== ================= =================
-figure                             r21               new
-================================== ================= =================
-setup / hold, global route         +7.7 / -0.3       -25.7 / -2.1
-setup / hold, after its repair     +25.1 / +11.5     +3.3 / +10.7
-setup / hold, flow, final          +33.8 / +10.8     +32.4 / +10.1
-setup SS / hold FF, sign-off       +41.7 / +10.7     +40.3 / +9.1
-port register skew, SS, sign-off   16.8              36.0 (limit 41.7)
-flat setup / hold                  +33.8 / +8.2      +32.4 / +8.2
-================================== ================= =================
-
-The worst hold at sign-off is now ``inv_pasid[11]`` to ``u_inv.desc[56]``
-(+9.1 ps at FF, the same in every mode), and the widest port register at SS
-is ``u_fill.incoming[27]``. The scan flush passed on all 16 chains, the
-fault case failed on its cut chain, and the walk-order check passed.
-
-Not mended or not checked:
-
-- 161 buffers still sit in front of the fill and invalidation inputs. The
-  lead that would clear them (about 26 ps at FF) would put these port
-  registers about 45 ps from the mean at SS, over the limit. The window to
-  the limit is 5.7 ps at sign-off, and the stage judges it on placement
-  estimates.
-- Moving ``desc`` earlier costs hold at the ``inv_done_tag`` outputs (23
-  buffers against 8), and ``u_fill.held`` took 74 against 28.
-- The slice crossing repeaters rose by 611. They vary with the repair on the
-  global routes (a trial of the same change counted 5,050), and we did not
-  look into them here.
-- A restitched chain may start far from its ``scan_in`` port. Before repair
-  that path read -104.2 ps at SS, and repair closed it.
-- DRC, LVS, equivalence and the rest of the sign-off were not run on this
-  layout.
+- The classes of hold buffers come from the trace of the script, which
+  lists routes by the first cell behind a buffer. A route through logic into
+  a ``u_fill`` register other than ``incoming`` counts as a fill input.
