@@ -77,13 +77,46 @@ close $source
 puts "8_eco: $capture_ends capture endpoints under the margin"
 puts "8_eco: [dict size $hold_ends] endpoints under a hold margin of $hold_margin ps"
 
+# PORT BUFFERS AT THE PINS
+# Placement takes a repair buffer on an input port net as that port's buffer, and some stand 50 to 100 um
+# from their pin. The timing view then sees the wire before the first cell as a lumped load on the port,
+# and read up to 10.4 ps better than the block's own timing at rx_req_valid. Each input whose nearest load
+# is farther than port_reach gets a buffer at its pin.
+set port_reach 20.0
+set port_cell BUFx2_ASAP7_75t_R
+set far_ports {}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set clock_ports {}
+foreach clock [all_clocks] {
+    lappend clock_ports {*}[lmap port [get_property $clock sources] {get_full_name $port}]
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} continue
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    if {!$found || ![llength [$net getITerms]]} continue
+    set nearest {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        if {$nearest eq {} || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    if {$nearest > $port_reach} {
+        lappend far_ports [list [$bterm getName] [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+    }
+}
+puts "8_eco: [llength $far_ports] input ports have no load within $port_reach um"
+
 # ROUND
 # Only the new cells move in legalization. The nets whose pins changed lose their wires and are routed
 # again, and the fill is placed anew around the new cells.
 set block [ord::get_db_block]
 set hold_buffers 0
+set port_buffers 0
 set touched_nets {}
-if {[dict size $hold_ends]} {
+if {[dict size $hold_ends] || [llength $far_ports]} {
     remove_fillers
     set unchanged {}
     foreach inst [$block getInsts] {
@@ -105,6 +138,30 @@ if {[dict size $hold_ends]} {
         puts [format "8_eco: %d x %s in front of %s (hold slack %.1f ps)" $count $hold_cell $pin $slack]
     }
 
+    # The port keeps its net, which the netlist names after the port, and the loads move to a new net that
+    # the buffer drives. Most loads are port buffers kept from repair, which are freed for the move alone.
+    set port_master [[ord::get_db] findMaster $port_cell]
+    foreach port $far_ports {
+        lassign $port name x y
+        set net [[$block findBTerm $name] getNet]
+        incr port_buffers
+        set buffer [odb::dbInst_create $block $port_master eco_port_$port_buffers]
+        set load_net [odb::dbNet_create $block eco_port_net_$port_buffers]
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            set kept [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $load_net
+            $load setDoNotTouch $kept
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $load_net
+        $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+    }
+    puts "8_eco: $port_buffers x $port_cell at input pins"
+
     foreach inst $unchanged {
         $inst setPlacementStatus LOCKED
     }
@@ -114,7 +171,7 @@ if {[dict size $hold_ends]} {
     }
 
     foreach inst [$block getInsts] {
-        if {![string match eco_hold_* [$inst getName]]} continue
+        if {![string match eco_hold_* [$inst getName]] && ![string match eco_port_* [$inst getName]]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
@@ -169,6 +226,7 @@ report_stage_cells 8_eco
 set summary [open [summary_file 8_eco] a]
 puts $summary "eco_hold_endpoints [dict size $hold_ends]"
 puts $summary "eco_hold_buffers $hold_buffers"
+puts $summary "eco_port_buffers $port_buffers"
 puts $summary "eco_rerouted_nets [llength $touched_nets]"
 puts $summary "wiring_faults $wiring_faults"
 puts $summary "drc_markers $drc_markers"
