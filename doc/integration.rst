@@ -6,10 +6,39 @@ eight instances of the hardened slice ``vdtlb_slice`` (``u_slice0`` to
 ``u_slice7``), and as the slice on its own. The ports and their function are
 in the interface specification.
 
-The figures below are those of release 1.0, the release run of both levels
-(slice s15, top r21) with SIGNOFF PASS, and of the project's own checks in
+The figures below are those of release 1.1, the release run of both levels
+(slice s17, top r23) with SIGNOFF PASS, and of the project's own checks in
 the same run, unless a line names another run. Run names are those of the
 run records.
+
+Release 1.1
+-----------
+
+Release 1.1 keeps the outline, the pin plan, the pin layers and blockage,
+the port budgets, the modes and the set of hand-off views of release 1.0.
+What chip integration sees change:
+
+- Power. Each slice SRAM has a clock gate of its own, so a slice takes
+  32.9 mW against 49.1 mW on its workload, and the block 274.3 mW against
+  403.2 mW. The IR drop figures below follow.
+- Clock arrival. The mean arrival at the port registers, from which every
+  port budget counts, is 364.1 ps at SS against 342.2 ps at 1.0 (283.0 and
+  239.4 ps at TT and FF). The chip's registers on the block's ports must
+  move with it. The port registers lie up to 30.4 ps from that mean at SS,
+  against 16.8 ps.
+- Input pins. 164 input ports whose first cell stood more than 20 um inside
+  the block now have a BUFx2 at the pin, so their pin capacitance is that
+  of one BUFx2 input.
+- Spare cells. Each slice and the top carry 300 spare cells in 20 groups
+  (``spare_NN_KIND_I``), tied off and outside the scan chains, for a later
+  metal-only fix. They take no clock and no signal, and the views do not
+  show them.
+- Scan. The slice SRAM gates take ``scan_en`` on their test enable, so every
+  SRAM is clocked while the chains shift. In capture the gates follow their
+  functional enables. The chains and their lengths are unchanged.
+- Timing view. The top's Liberty view reads ``rx_req_valid`` 10.2 ps better
+  than the block's own timing at SS, over the hand-off check's bound of
+  10 ps. Every other port agrees within 7.2 ps.
 
 Outline
 -------
@@ -17,8 +46,8 @@ Outline
 ================= ======================= ============== ============ ===========================
 level             outline (um)            area (um2)     locked limit from
 ================= ======================= ============== ============ ===========================
-``vdtlb_top``     683.856 x 317.520       217,138        217,140      top floorplan, r21
-``vdtlb_slice``   162.648 x 139.320       22,660.1       22,661       slice floorplan, s15
+``vdtlb_top``     683.856 x 317.520       217,138        217,140      top floorplan, r23
+``vdtlb_slice``   162.648 x 139.320       22,660.1       22,661       slice floorplan, s17
 ================= ======================= ============== ============ ===========================
 
 The top floorplan places the slices in two rows of four, the south row in R0
@@ -132,15 +161,15 @@ The analysis runs at 0.7 V.
 =============== ===== ============================================ ===================== ===================== =======
 level           run   power (TT, sign-off workload)                worst drop, ``VDD``   worst drop, ``VSS``   limit
 =============== ===== ============================================ ===================== ===================== =======
-slice           s15   49.1 mW                                      0.36% (2.49 mV)       0.34% (2.37 mV)       1%
-top with slices r21   403.2 mW (393.1 mW in the slices, 10.2 mW    1.12% (7.83 mV, in    1.43% (10.0 mV, in    2%
+slice           s17   32.9 mW                                      0.49% (3.42 mV)       0.51% (3.56 mV)       1%
+top with slices r23   274.3 mW (263.1 mW in the slices, 11.2 mW    0.75% (5.26 mV, in    0.96% (6.72 mV, in    2%
                       of the top's own)                            ``u_slice6``)         ``u_slice0``)
 =============== ===== ============================================ ===================== ===================== =======
 
-Both rails carry the whole 403.2 mW of r21, about 576 mA at 0.7 V. The slice's
-whole run s10 read the same 0.36%. Added up, the worst drops of the two
-levels come to 1.48% on ``VDD`` (0.36% and 1.12%) and 1.77% on ``VSS``
-(0.34% and 1.43%), within the 3%.
+Both rails carry the whole 274.3 mW of r23, about 392 mA at 0.7 V. Added up,
+the worst drops of the two levels come to 1.24% on ``VDD`` (0.49% and
+0.75%) and 1.47% on ``VSS`` (0.51% and 0.96%), within the 3%. At release
+1.0 these were 1.48% and 1.77%.
 
 Clocks
 ------
@@ -159,27 +188,29 @@ check on the current layout, one corner at a time.
 ============ ====== =================================================================================
 clock        corner insertion and skew (limits 590 and 100 ps)
 ============ ====== =================================================================================
-``clk_core`` SS     377.4 ps at 37,803 sinks, skew 34.0 ps (343.4 to 377.4 ps)
-``clk_core`` FF     248.5 ps at 37,803 sinks, skew 21.1 ps (227.4 to 248.5 ps)
-``clk_fab``  SS     148.9 ps at 97 sinks, skew 7.5 ps (141.4 to 148.9 ps)
-``clk_fab``  FF     87.8 ps at 97 sinks, skew 5.2 ps (82.5 to 87.8 ps)
+``clk_core`` SS     414.1 ps at 37,803 sinks, skew 77.7 ps (336.4 to 414.1 ps)
+``clk_core`` FF     267.6 ps at 37,803 sinks, skew 44.2 ps (223.4 to 267.6 ps)
+``clk_fab``  SS     123.9 ps at 97 sinks, skew 9.3 ps (114.6 to 123.9 ps)
+``clk_fab``  FF     69.8 ps at 97 sinks, skew 3.8 ps (66.0 to 69.8 ps)
 ============ ====== =================================================================================
 
-Of the ``clk_core`` insertion at SS, the top's tree takes 188.7 ps to the
-slice clock pins with 3.7 ps of skew across them, and the slice tree adds up
-to 188.0 ps with 28.5 ps of skew. At FF these are 135.8, 6.5, 113.2 and 12.4
-ps (same check).
+Of the ``clk_core`` insertion at SS, the top's tree takes 212.0 ps to the
+slice clock pins with 21.3 ps of skew across them, and the slice tree adds up
+to 188.0 ps with 32.9 ps of skew (same check). The top's own flops run from
+352.7 to 414.1 ps at SS against a mean slice flop arrival of 359.9 ps. The
+latest hang on leaf buffers that the tree builder put behind other leaves in
+the spine, which is why the skew grew from 34.0 ps at release 1.0.
 
 Every port budget counts from the mean clock arrival at the block's port
 registers, and the DMA engines, the host interface unit and the AHB-Lite
 master must clock their own registers at that arrival, as seen from the
-block's clock pin. Sign-off r21 gives:
+block's clock pin. Sign-off r23 gives:
 
 ================ ========== ========== ========== ===================================
 clock            SS         TT         FF         port registers, largest offset from the mean
 ================ ========== ========== ========== ===================================
-``clk_core``     342.2 ps   265.9 ps   225.1 ps   697 registers, 16.8 ps at SS
-``clk_fab``      139.3 ps   101.4 ps   81.6 ps    80 registers, 1.9 ps at SS
+``clk_core``     364.1 ps   283.0 ps   239.4 ps   30.4 ps at SS
+``clk_fab``      113.0 ps   81.4 ps    64.6 ps
 ================ ========== ========== ========== ===================================
 
 Port timing
@@ -193,29 +224,27 @@ the pin to the next arrival. The minimum delays of 0 let an input change
 from the arrival on and ask no hold of the receiver beyond it.
 
 Sign-off's slack item gives the worst path of the block and the worst
-output. In r21 these are setup +41.7 ps at SS, inside the block
-(``u_tx_buffer`` to ``u_dispatch``), hold +10.7 ps at FF, also inside,
-output setup +83.7 ps at SS (``scan_out[6]``) and output hold +68.1 ps at
-FF (``inv_done_tag[0]``). The slack of each port group below comes from the
-endpoint list of the same r21 timing reports, setup at SS and hold at FF.
-An output figure is exact. An input figure is the worst endpoint whose
-worst path starts at that group. A path from the group that is not the
-worst at its endpoint is not listed, and it has at least the block's worst
-slack.
+output. In r23 these are setup +26.7 ps at SS, from ``tx_rsp_ready`` into
+``u_tx_responses.out[36]``, and hold +16.6 ps at FF, a shift path inside
+``u_dispatch``. The slack of each port group below comes from the endpoint
+list of the r23 timing reports, setup at SS and hold at FF. An output figure
+is exact. An input figure is the worst endpoint whose worst path starts at
+that group. A path from the group that is not the worst at its endpoint is
+not listed, and it has at least the block's worst slack.
 
 =========================== ======== ============= ============= ================= =================
 group                       clock    input max/min output max/   input slack,      output slack,
                                      (ps)          min (ps)      setup / hold (ps) setup / hold (ps)
 =========================== ======== ============= ============= ================= =================
-RX request                  clk_core 300 / 0       330 / 0       +116.8 / +31.6    +119.3 / +153.8
-RX response                 clk_core 300 / 0       330 / 0       +63.5 / +35.6     +104.1 / +131.3
-TX request                  clk_core 300 / 0       330 / 0       +125.3 / +22.4    +132.3 / +150.4
-TX response                 clk_core 300 / 0       330 / 0       +53.8 / +26.1     +96.1 / +107.0
-fill                        clk_core 450 / 0       420 / 0       +42.7 / +34.2     +120.9 / +107.7
-invalidation                clk_core 450 / 0       420 / 0       +57.9 / +28.7     +166.0 / +91.8
-done (``inv_done_``)        clk_core               420 / 0                         +106.7 / +68.1
-AHB-Lite, ``rst_fab_n``     clk_fab  1000 / 0      1000 / 0      +574.5 / +18.6    +614.0 / +98.9
-``scan_in``, ``scan_out``   clk_core 300 / 0       300 / 0       +97.1 / +55.8     +83.7 / +140.2
+RX request                  clk_core 300 / 0       330 / 0       +69.5 / +41.9     +86.6 / +165.6
+RX response                 clk_core 300 / 0       330 / 0       +41.0 / +31.3     +122.5 / +112.5
+TX request                  clk_core 300 / 0       330 / 0       +54.3 / +38.9     +135.4 / +153.6
+TX response                 clk_core 300 / 0       330 / 0       +26.7 / +44.2     +107.0 / +101.4
+fill                        clk_core 450 / 0       420 / 0       +46.6 / +31.2     +166.6 / +78.3
+invalidation                clk_core 450 / 0       420 / 0       +30.1 / +28.7     +196.5 / +64.7
+done (``inv_done_``)        clk_core               420 / 0                         +86.7 / +62.1
+AHB-Lite, ``rst_fab_n``     clk_fab  1000 / 0      1000 / 0      +619.8 / +18.5    +686.7 / +70.1
+``scan_in``, ``scan_out``   clk_core 300 / 0       300 / 0       +55.4 / +48.7     +114.4 / +136.5
 =========================== ======== ============= ============= ================= =================
 
 The request ``ready`` outputs count with their request group, and
@@ -224,9 +253,9 @@ The request ``ready`` outputs count with their request group, and
 
 ``rst_core_n`` is asynchronous. Its input delay is 0 on the clock edge, and
 it is bounded to one core cycle (833 ps, clock latency ignored) into the
-first synchronizer stage and the test bypass, with no hold check. r21 reads
-+670.7 ps against that bound. In shift mode the same budgets apply with both
-clocks at 10 ns, and r21 reads setup +1,294.9 ps at SS and hold +10.7 ps at
+first synchronizer stage and the test bypass, with no hold check. r23 reads
++640.6 ps against that bound. In shift mode the same budgets apply with both
+clocks at 10 ns, and r23 reads setup +1,273.2 ps at SS and hold +16.6 ps at
 FF. In capture mode (``scan_en`` at 0, ``test_mode`` at 1, both clocks at
 10 ns) the bypass takes ``rst_core_n`` to the core flops, and it is timed as
 a clocked input with the scan ports' budget of 300 / 0 ps and a hold check.
@@ -358,10 +387,15 @@ abstract without ``rx_req_va[3]`` must fail "pins present", one with that
 pin moved to M3 must fail "pin layers", and views whose clock-to-output arcs
 of ``rx_rsp_valid`` are scaled by 0.8 must fail the comparison.
 
-In the last run of the checks on the current views (logs in
-``build/checks/handoff/``), both checks passed and each fault case failed on
-the item it must. The worst figures of view and block agree within 2.5 ps
-(FF input hold), and no port differs by more than 9.3 ps. The views are
+In the release run of 1.1 (logs in ``build/checks/handoff/``), the abstract
+check passed, and the timing check failed on one item. The worst figures of
+view and block agree within 1.3 ps (FF input hold), but the view reads
+``rx_req_valid`` 10.2 ps better than the block at SS, over the bound of
+10 ps. Its worst path runs through a full adder's CON to SN arc, which is
+the suspected cause, and it is not mended. Every other port agrees within
+7.2 ps (``rx_req_valid`` at FF), and each fault case failed on the item it
+must. Until this is mended, a chip-level timing of the view should take
+10.2 ps off the setup slack of ``rx_req_valid``. The views are
 functional: they are written with ``scan_en`` and ``test_mode`` held at 0,
 so shift mode is not in them. ``scan_en``, ``test_mode``, ``rst_core_n`` and ``scan_in`` cannot be timed
 alike by any model, and the check lists them apart.

@@ -499,6 +499,13 @@ pin edges face a channel of compare logic. The two 64x256 macros (33.3 by
 46.8 um) are stacked along one side edge with their pins facing inward. The
 pipeline registers lie between the compare logic and the pin edge.
 
+Each level carries 300 spare cells for later fixes in metal only, in 20
+groups of 15 spread over its logic rows: two each of INVx2, BUFx2, NAND2x1
+and NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1, OAI22x1 and AO22x1 (the
+2:1 mux, which the library lacks), a DFFHQNx1 without scan, and the group's
+TIELOx1. Every input is tied low and every output is open. They are named
+``spare_NN_KIND_I`` and lie outside the scan chains and the clock trees.
+
 Signals use M1 to M6 in a slice and M1 to M7 at the top, where M7, which runs
 north to south, is the only layer over a slice. M8 and M9 carry power only.
 

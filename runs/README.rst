@@ -27,6 +27,11 @@ s12   whole sign-off     frozen       +7.9     0      +7.9      n/a        0    
 s13   release run        frozen       +7.9     0      +7.9      n/a        0     3,726 um2    release_1_0.rst
 s14   release run        frozen       +7.9     0      +7.9      n/a        0     3,726 um2    release_1_0.rst
 s15   release run        frozen       +7.9     0      +7.9      n/a        0     3,726 um2    release_1_0.rst
+cg1   sign-off, partial  SRAM gates   +8.4     0      +7.7      n/a        n/a   3,796 um2    rtl_freeze.rst
+cg2   sign-off, partial  SRAM gates   +14.2    0      +8.4      n/a        n/a   3,785 um2    rtl_freeze.rst
+s16a  whole sign-off     SRAM gates   +14.2    0      +8.4      n/a        0     3,785 um2    README (this file)
+s16   whole sign-off     SRAM gates   +16.4    0      +9.5      n/a        0     3,794 um2    release_1_1.rst
+s17   release run        SRAM gates   +16.4    0      +9.5      n/a        0     3,794 um2    release_1_1.rst
 ===== ================== ============ ======== ====== ========= ========== ===== ============ ===============================
 
 "s.e." is the RTL with the fill and walk pin registers on a plain enable
@@ -64,6 +69,8 @@ r18   release run        routed (s13)     +41.7    0          +10.7    284 edges
 r19   release run        routed (s14)     +41.7    0          +10.7    284 edges       0      2,879 um2            release_1_0.rst
 r20   whole sign-off     routed (s14)     +41.7    0          +10.7    284 edges       0      2,879 um2            timing_exceptions.rst
 r21   release run        routed (s15)     +41.7    0          +10.7    284 edges       0      2,879 um2            release_1_0.rst
+r22   whole sign-off     routed (s16)     +25.4    0          +16.6    n/a             0      3,049 um2            release_1_1.rst
+r23   release run        routed (s17)     +26.7    0          +16.6    n/a             0      3,061 um2            release_1_1.rst
 ===== ================== ================ ======== ========== ======== =============== ====== ==================== =====================
 
 The top's WNS at placement (t1 to t3) is the worst slice crossing against its
@@ -129,3 +136,23 @@ floorplan database, fed at the bumps with each slice at 49.1 mW, which read
 1.99% for the old grid against 1.97% at sign-off. Wider M8 and M9 straps took
 VSS from 1.99% to 1.61% at 2.0 um, and M7 straps at half the pitch from 1.99%
 to 1.79%. Together at 1.8 um they read 1.60%, and sign-off read 1.43%.
+
+Release 1.1
+-----------
+
+cg1 and cg2 timed and measured the power of the slice with the SRAM clock
+gates, on every read or write cycle (cg1, 45.88 mW) and on reads of rows
+that hold a valid entry (cg2, 32.94 mW). They ran bench, gate-level
+simulation, slack, corners and power. s16a is the first whole run of the
+gated slice, before the spare cells. It passed every check but the record,
+whose figures had moved (power 32.945 against 49.135 mW), and its mutant
+draw left survivor 9, a gate's test enable stuck at 1. s16 is the whole run
+of the slice with the spare cells, recorded, and s17 the release run of
+commit 6e211af.
+
+The top was rebuilt several times on the way (trial builds int1 to int8,
+each timed with the sign-off's timing group). They gave 16,394 to 19,907
+placed cells and 561 to 4,045 hold buffers, and top_cell_growth.rst gives
+what each change did. r22 is the whole run of the top on the release layout
+before the ECO round placed a buffer at 164 input pins, recorded, and r23
+the release run of commit 6e211af, with those buffers.

@@ -216,25 +216,32 @@ of the table above:
   248 endpoints of the response FIFOs.
 
 The spare cells (300, top flow notes, section Spare cells) are counted in a
-class of their own. The same command on the release 1.0 build (r21) and on
-the build of release 1.1:
+class of their own. The ECO round then puts a BUFx2 at each of the 164 input
+pins whose nearest load was more than 20 um away, for the top's timing view
+(top flow notes, section Finish and GDS). The same command on the release
+1.0 build (r21), on the build of the whole run r22 before those buffers, and
+on the release build of 1.1 (r23):
 
-========================== ========= =========
-kind                       1.0 (r21) 1.1
-========================== ========= =========
-kept as synthesized        2,759     3,054
-scan twins                 3,388     3,388
-resized by repair          3,135     2,822
-port buffers               623       621
-slice crossing repeaters   6,032     3,575
-hold buffers               1,648     781
-clock tree                 235       237
-scan lockup                1         1
-spare cells                0         300
-timing repair              2,700     2,619
-**placed cells**           20,521    17,398
-cell area (um2)            2,879.2   3,049.3
-========================== ========= =========
+========================== ========= ========= =========
+kind                       1.0 (r21) r22       1.1 (r23)
+========================== ========= ========= =========
+kept as synthesized        2,759     3,054     3,054
+scan twins                 3,388     3,388     3,388
+resized by repair          3,135     2,822     2,822
+port buffers               623       621       622
+slice crossing repeaters   6,032     3,575     3,575
+hold buffers               1,648     781       781
+clock tree                 235       237       237
+scan lockup                1         1         1
+spare cells                0         300       300
+timing repair              2,700     2,619     2,782
+**placed cells**           20,521    17,398    17,562
+cell area (um2)            2,879.2   3,049.3   3,061.3
+========================== ========= ========= =========
+
+The script takes a buffer on a port net as a port buffer, so the new pin
+buffers count there, and the 163 buffers that were the first cells on those
+nets before now count under timing repair.
 
 The synthesized top is 9,264 cells against 9,282, because synthesis reads
 the new slice's timing view. The crossing repeaters are 2,859 planned
