@@ -38,7 +38,8 @@ What chip integration sees change:
   functional enables. The chains and their lengths are unchanged.
 - Timing view. The top's Liberty view reads ``rx_req_valid`` 10.2 ps better
   than the block's own timing at SS, over the hand-off check's bound of
-  10 ps. Every other port agrees within 7.2 ps.
+  10 ps, because it drops a full adder's arc between two outputs. Every
+  other port agrees within 7.2 ps.
 
 Outline
 -------
@@ -391,8 +392,10 @@ In the release run of 1.1 (logs in ``build/checks/handoff/``), the abstract
 check passed, and the timing check failed on one item. The worst figures of
 view and block agree within 1.3 ps (FF input hold), but the view reads
 ``rx_req_valid`` 10.2 ps better than the block at SS, over the bound of
-10 ps. Its worst path runs through a full adder's CON to SN arc, which is
-the suspected cause, and it is not mended. Every other port agrees within
+10 ps. Its worst path runs through a full adder's CON to SN arc, an arc
+between two outputs, which the view does not hold: with those arcs turned
+off, the block's own timing reads 84.6 ps at that port, against 84.7 ps in
+the view and 74.5 ps with them. It is not mended. Every other port agrees within
 7.2 ps (``rx_req_valid`` at FF), and each fault case failed on the item it
 must. Until this is mended, a chip-level timing of the view should take
 10.2 ps off the setup slack of ``rx_req_valid``. The views are

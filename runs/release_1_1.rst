@@ -118,8 +118,12 @@ What failed or was not checked
 ------------------------------
 
 - The hand-off timing check fails on ``rx_req_valid`` (above). The path runs
-  through a full adder's CON to SN arc, an arc between two outputs, which the
-  view may not follow. That is not shown, and it is not mended.
+  through the CON to SN arc of a full adder (FAx1), an arc between two
+  outputs. With every FAx1 CON to SN arc turned off (``set_disable_timing``)
+  in the block's own timing on the release build, the port reads 84.6 ps at
+  SS, against 84.7 ps in the view and 74.5 ps with the arcs, so the view
+  drops them. It is not mended. Keeping FAx1 out of synthesis would be one
+  way, at the cost of a new layout.
 - The extra DRC draws of release 1.0 were not repeated on the 1.1 layouts.
 - The top aims of 16,500 placed cells, 3,500 crossing repeaters, 100 shift
   path and 300 host input hold buffers were missed (top_cell_growth.rst).

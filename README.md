@@ -170,8 +170,12 @@ Open:
   ([runs/top_cell_growth.rst](runs/top_cell_growth.rst)).
 - The hand-off timing check fails on `rx_req_valid`, which the top's timing
   view reads 10.2 ps better than the block at SS, against a bound of 10 ps.
-  Its path runs through a full adder's CON to SN arc, which is the suspected
-  cause and is not mended. Every other port agrees within 7.2 ps.
+  Its path runs through a full adder's CON to SN arc, an arc between two
+  outputs, which the layout tool's view writer drops. With those arcs turned
+  off in the block's own timing it reads 84.6 ps, against 84.7 ps in the view
+  and 74.5 ps in the block. It is not mended, and the integration notes tell
+  chip integration to take the 10.2 ps off. Every other port agrees within
+  7.2 ps.
 - The flat clock skew grew from 34.0 to 77.7 ps at SS (limit 100 ps). The
   tree builder hangs some leaf buffers behind other leaves in the spine, and
   the top flops now run from 352.7 to 414.1 ps at SS.
