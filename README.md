@@ -208,7 +208,7 @@ sign-off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: the installed tools, sign-off function checks of both levels, both flows with equivalence of the placed slice, early sign-off of both levels, and the project's floorplan, scan, reset and walk-order checks; ends with `N passed, N failed` |
+| `bash .ci/run` | the test command: the installed tools, sign-off function checks of both levels, both flows with equivalence of the placed slice, early sign-off of both levels, the SRAM gate check on the built slice, and the project's floorplan, scan, reset and walk-order checks, each with its fault case; ends with `N passed, N failed` (18 passed, 0 failed in a clean clone of commit 6e211af) |
 | `make handoff` | both levels to GDS with the slice's LEF and Liberty views, then the hand-off folders `build/handoff/vdtlb_slice/` and `build/handoff/vdtlb_top/` (GDS, LEF, SS/TT/FF Liberty, netlist, SPEF, func and shift SDC and the top's capture SDC, database and DEF; [flow/top/README.rst](flow/top/README.rst#hand-off-views)) |
 | `make handoff-check handoff-check-fault` | the hand-off LEF read into a fresh floorplan, and the top's Liberty timed in a wrapper against the top's own timing, each with a broken copy that must fail |
 | `make signoff` | `make handoff`, then a whole sign-off run of each level with `--release` (nothing may be pending) and the project's own checks (`make own-checks`), each with its fault cases; `THREADS` sets the layout's threads and `SIGNOFF_JOBS` the sign-off's |
