@@ -1,0 +1,37 @@
+include = ["signoff/vdtlb_top.limits.toml", "signoff/vdtlb_top_bumps.toml", "signoff/vdtlb_top_common.toml"]
+design = "eco/design.json"
+patience = 4
+
+[files]
+synth = "build/eco/synth.v"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
+
+# METAL-ONLY CHANGE
+# The start is the 1.1 routed top, which the ECO stage accepts only when its components match the
+# committed fingerprint of the 1.1 release.
+[frozen]
+start = "build/top/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "release 1.2 rewires spare cells of the 1.1 top in metal only, with the supply mesh on M8 and M9 left as it is"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40
