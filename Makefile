@@ -9,6 +9,7 @@ include tools/top.mk
 include tools/handoff.mk
 include tools/checks.mk
 include tools/equivalence.mk
+include tools/eco.mk
 include model/model.mk
 include tests/formal/formal.mk
 
