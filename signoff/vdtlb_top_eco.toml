@@ -32,6 +32,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The edit touches 30 nets: the 14 outputs of the spares used, the 14 nets that feed them (phase_word
+# among them, which loses its inverter to the decoded word) and the tie nets of groups 18 and 19.
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 30

@@ -100,6 +100,20 @@ def shift_pin(lines, name, microns):
     sys.exit(f"break_def: no placed pin {name}")
 
 
+def move_cell(lines, name, microns):
+    units = int(next(line.split()[3] for line in lines if line.startswith("UNITS DISTANCE MICRONS")))
+    start, end = section(lines, "COMPONENTS")
+    for index in range(start, end):
+        match = COMPONENT.match(lines[index])
+        if match and match.group(2) == name:
+            x, y = int(match.group(4)), int(match.group(5))
+            moved = x + round(microns * units)
+            head = match.group(1).replace(f"( {x} {y} )", f"( {moved} {y} )")
+            lines[index] = head + match.group(6) + match.group(7) + "\n"
+            return f"{name} moved by {microns} um to ({moved} {y})"
+    sys.exit(f"break_def: no component {name}")
+
+
 def grow_die(lines, microns):
     units = int(next(line.split()[3] for line in lines if line.startswith("UNITS DISTANCE MICRONS")))
     for index, line in enumerate(lines):
@@ -121,6 +135,7 @@ def main():
     fault.add_argument("--orient", metavar="NAME=ORIENT", help="give component NAME the DEF orientation ORIENT")
     fault.add_argument("--move-pin", metavar="PORT", help="move PORT to the opposite edge")
     fault.add_argument("--shift-pin", metavar="PORT=MICRONS", help="move PORT along its edge")
+    fault.add_argument("--move-cell", metavar="NAME=MICRONS", help="move component NAME along x")
     fault.add_argument("--grow-die", metavar="MICRONS", type=float, help="widen the die")
     fault.add_argument("--cut-scan", metavar="N", type=int, help="disconnect the scan input of the Nth scan flop")
     arguments = parser.parse_args()
@@ -138,6 +153,9 @@ def main():
     elif arguments.shift_pin:
         name, microns = arguments.shift_pin.rsplit("=", 1)
         change = shift_pin(lines, name, float(microns))
+    elif arguments.move_cell:
+        name, microns = arguments.move_cell.rsplit("=", 1)
+        change = move_cell(lines, name, float(microns))
     elif arguments.grow_die is not None:
         change = grow_die(lines, arguments.grow_die)
     else:
