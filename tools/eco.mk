@@ -37,3 +37,96 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth.sha
 	@mkdir -p $(ECO_LOGS)
 	SYNTH_EXTRA_LEFS=$(SLICE_LEF) SYNTH_EXTRA_LIBS=$(SLICE_LIB) SYNTH_SDC=constraints/vdtlb_top.sdc THREADS=$(THREADS) \
 		gatesyn tools/synth.tcl eco vdtlb_top $(ECO_TOP_RTL) > $(ECO_LOGS)/synth.log 2>&1
+
+# METAL-ONLY EDIT OF THE 1.1 TOP
+# The start is the 1.1 top that tools/top.mk builds, with the 1.1 settings alone. No ECO margin or
+# parasitics folder may be set for it, and its final DEF must match the committed fingerprint of the
+# 1.1 release before anything is edited.
+ECO_START_DB := $(TOP_BUILD)/8_eco.odb
+ECO_START_DEF := $(TOP_BUILD)/final.def
+ECO_FINGERPRINT := eco/vdtlb_top_1_1.fingerprint
+ECO_FINAL := $(ECO_BUILD)/9_eco.odb $(ECO_BUILD)/vdtlb_top.v $(ECO_BUILD)/vdtlb_top.spef
+ECO_MODES := func shift capture
+ECO_LAYPNR := ECO_BUILD=$(ECO_BUILD) TOP_BUILD=$(ECO_BUILD) SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) \
+	SLICE_FAST_LIB=$(SLICE_FAST_LIB) THREADS=$(THREADS) laypnr -threads $(THREADS) -exit
+
+.PHONY: eco eco-fingerprint-check eco-fingerprint-fault eco-mode-paths
+
+eco: $(ECO_BUILD)/final.gds eco-mode-paths
+
+eco-fingerprint-check:
+	@python3 flow/eco/fingerprint.py $(ECO_START_DEF) --compare $(ECO_FINGERPRINT)
+
+$(ECO_STAMPS)/edit.sha: $(ECO_START_DB) $(ECO_START_DEF) $(ECO_FINGERPRINT) flow/eco/1_edit.tcl flow/eco/fingerprint.py \
+		$(SLICE_LEF) content-stamp-always
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out content-stamp-always,$^); \
+		echo "hold margin $(TOP_ECO_HOLD_MARGIN), parasitics $(TOP_ECO_PARASITICS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_STAMPS)/route.sha: $(ECO_BUILD)/1_edit.def $(ECO_BUILD)/touched_nets.txt flow/eco/2_route.tcl $(SLICE_LEF) \
+		content-stamp-always
+	$(content_stamp)
+
+$(ECO_STAMPS)/splice.sha: $(ECO_BUILD)/1_edit.def $(ECO_BUILD)/2_route.def $(ECO_BUILD)/touched_nets.txt \
+		flow/eco/splice_def.py content-stamp-always
+	$(content_stamp)
+
+$(ECO_STAMPS)/finish.sha: $(ECO_BUILD)/final.def $(ECO_BUILD)/core_area.txt $(ECO_BUILD)/touched_nets.txt \
+		flow/eco/3_finish.tcl $(TOP_LIBRARIES) $(TOP_REPORTS) $(TOP_SDC) $(SLICE_LIB) $(SLICE_FAST_LIB) content-stamp-always
+	$(content_stamp)
+
+$(ECO_STAMPS)/mode_paths.sha: $(ECO_FINAL) flow/eco/mode_paths.tcl $(TOP_LIBRARIES) $(TOP_SDC) $(SLICE_LIB) \
+		$(SLICE_FAST_LIB) content-stamp-always
+	$(content_stamp)
+
+$(ECO_STAMPS)/gds.sha: $(ECO_BUILD)/final.def $(SLICE_LEF) $(SLICE_GDS) flow/top/stream_gds.py content-stamp-always
+	$(content_stamp)
+
+$(ECO_BUILD)/1_edit.odb $(ECO_BUILD)/1_edit.def $(ECO_BUILD)/touched_nets.txt $(ECO_BUILD)/core_area.txt &: \
+		$(ECO_STAMPS)/edit.sha
+	@mkdir -p $(ECO_LOGS)
+	@if [ -n "$(TOP_ECO_HOLD_MARGIN)$(TOP_ECO_PARASITICS)" ]; then \
+		echo "FAIL eco: the 1.1 start is built with no ECO margin or parasitics override"; exit 1; fi
+	python3 flow/eco/fingerprint.py $(ECO_START_DEF) --compare $(ECO_FINGERPRINT)
+	ECO_START_DB=$(ECO_START_DB) ECO_FINGERPRINT=$(ECO_FINGERPRINT) $(ECO_LAYPNR) -no_init flow/eco/1_edit.tcl \
+		> $(ECO_LOGS)/1_edit.log 2>&1
+
+# The routing session is scratch: only the edited nets' wiring is taken from its DEF.
+$(ECO_BUILD)/2_route.def: $(ECO_STAMPS)/route.sha
+	$(ECO_LAYPNR) -no_init flow/eco/2_route.tcl > $(ECO_LOGS)/2_route.log 2>&1
+
+$(ECO_BUILD)/final.def: $(ECO_STAMPS)/splice.sha
+	python3 flow/eco/splice_def.py $(ECO_BUILD)/1_edit.def $(ECO_BUILD)/2_route.def --nets $(ECO_BUILD)/touched_nets.txt \
+		--out $@
+
+$(ECO_FINAL) &: $(ECO_STAMPS)/finish.sha
+	$(ECO_LAYPNR) flow/eco/3_finish.tcl > $(ECO_LOGS)/3_finish.log 2>&1
+
+# The decoded paths are timed in each mode at both corners, one session a mode.
+eco-mode-paths: $(ECO_BUILD)/reports/9_eco_mode_paths.txt
+
+$(ECO_BUILD)/reports/9_eco_mode_paths.txt: $(ECO_STAMPS)/mode_paths.sha
+	@for mode in $(ECO_MODES); do \
+		ECO_MODE=$$mode $(ECO_LAYPNR) flow/eco/mode_paths.tcl > $(ECO_LOGS)/mode_paths_$$mode.log 2>&1 || \
+			{ tail -n 5 $(ECO_LOGS)/mode_paths_$$mode.log; echo "FAIL eco-mode-paths: $$mode did not run"; exit 1; }; \
+	done
+	@cat $(foreach mode,$(ECO_MODES),$(ECO_BUILD)/reports/9_eco_paths_$(mode).txt) > $@.new && mv $@.new $@
+	@grep '^eco paths' $@
+
+$(ECO_BUILD)/final.gds: $(ECO_STAMPS)/gds.sha
+	SLICE_LEF=$(SLICE_LEF) SLICE_GDS=$(SLICE_GDS) klayout -zz -r flow/top/stream_gds.py \
+		-rd def_file=$(ECO_BUILD)/final.def -rd gds_file=$@ > $(ECO_LOGS)/stream_gds.log 2>&1
+
+# The check must refuse a start with one cell moved by a single site.
+ECO_FAULTS := $(ECO_BUILD)/faults
+
+eco-fingerprint-fault:
+	@mkdir -p $(ECO_FAULTS)
+	@python3 flow/eco/fingerprint.py $(ECO_START_DEF) --compare $(ECO_FINGERPRINT) | grep '^PASS' || \
+		{ echo "FAIL $@: the clean start does not match, so the case proves nothing"; exit 1; }
+	@python3 tests/cases/break_def.py --move-cell _10158_=0.054 --out $(ECO_FAULTS)/start_moved.def $(ECO_START_DEF)
+	@if python3 flow/eco/fingerprint.py $(ECO_FAULTS)/start_moved.def --compare $(ECO_FINGERPRINT) \
+		> $(ECO_FAULTS)/$@.log 2>&1; then echo "FAIL $@: the check passed a start with a moved cell"; exit 1; fi
+	@grep '^FAIL  fingerprint' $(ECO_FAULTS)/$@.log || { echo "FAIL $@: no fingerprint failure"; exit 1; }
+	@echo "PASS $@"
