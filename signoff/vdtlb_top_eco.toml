@@ -37,3 +37,15 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 30
+
+# The clock tree and its wiring are kept, so the port registers' mean clock arrival may move only by the
+# coupling of the new wires: within 1 ps of release 1.1 (364.1 ps for clk_core, 113.0 ps for clk_fab, at SS).
+[[goal]]
+figure = "clock_arrival_clk_core_func_SS_ns"
+min = 0.3631
+max = 0.3651
+
+[[goal]]
+figure = "clock_arrival_clk_fab_func_SS_ns"
+min = 0.1120
+max = 0.1140
