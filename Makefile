@@ -1,34 +1,37 @@
 THREADS ?= 4
 
-.PHONY: all handoff signoff signoff-slice signoff-top own-checks
+.PHONY: all handoff signoff signoff-slice signoff-top signoff-eco own-checks
 
 all: handoff
 
 include tools/slice.mk
 include tools/top.mk
+include tools/eco.mk
 include tools/handoff.mk
 include tools/checks.mk
+include tools/xcheck_netlist.mk
 include tools/equivalence.mk
-include tools/eco.mk
 include model/model.mk
 include tests/formal/formal.mk
 
 # HAND-OFF VIEWS
-# The top reads the slice's views by path, so the slice is finished first. The folders under
-# build/handoff/ are made from both finished levels (tools/handoff.mk).
+# The top reads the slice's views by path, so the slice is finished first. Release 1.2 is the ECO on
+# the 1.1 top, which make builds first as its start. The folders under build/handoff/ are made from the
+# finished slice and the ECO's top (tools/handoff.mk).
 handoff:
 	$(MAKE) slice-handoff
 	$(MAKE) top-gds
+	$(MAKE) eco
 	$(MAKE) handoff-views
 
 # SIGN-OFF
-# One whole run at a time, slice first, then the project's own checks. A release run may leave
-# nothing pending.
+# One whole run at a time: the slice, then the ECO's configuration, then the project's own checks. A
+# release run may leave nothing pending.
 SIGNOFF_JOBS ?= $(THREADS)
 
 signoff: handoff
 	$(MAKE) signoff-slice
-	$(MAKE) signoff-top
+	$(MAKE) signoff-eco
 	$(MAKE) own-checks
 
 signoff-slice:
@@ -37,8 +40,38 @@ signoff-slice:
 signoff-top:
 	signoff run signoff/vdtlb_top.toml --release -j $(SIGNOFF_JOBS)
 
-own-checks: floorplan-check floorplan-check-fault xcheck xcheck-fault order-check order-check-fault slice-equivalence \
-	flat-timing clock-tree slvt-share measure-faults handoff-check handoff-check-fault formal-mutant-106 \
-	sram-gate-check sram-gate-check-fault
+signoff-eco: eco-sources eco-synth
+	signoff run signoff/vdtlb_top_eco.toml --release -j $(SIGNOFF_JOBS)
+
+# OWN CHECKS
+# Each check runs as a make of its own, so a failure hides no other result. Every verdict goes to
+# build/checks/verdicts.txt, and the target fails if any check failed. The top's checks read the
+# released top and sources (RELEASE_TOP and CHECK_SOURCES in tools/checks.mk).
+OWN_CHECKS := floorplan-check $(FLOORPLAN_FAULTS) xcheck xcheck-fault xcheck-netlist xcheck-netlist-fault \
+	order-check order-check-fault slice-equivalence flat-timing clock-tree slvt-share slvt-share-fault \
+	flat-timing-fault-no-spef flat-timing-fault clock-tree-fault scan-flush-slice scan-flush-top scan-flush-fault \
+	handoff-lef-check handoff-lef-check-fault handoff-timing-check handoff-timing-check-fault formal-mutant-106 \
+	sram-gate-check sram-gate-check-fault eco-fingerprint-check eco-fingerprint-fault eco-bench-fault
+OWN_CHECK_SETTINGS := FLOORPLAN_TOP_DEF=$(RELEASE_TOP)/final.def XCHECK_NETLIST=$(RELEASE_TOP)/vdtlb_top.v \
+	XCHECK_PACKAGE=$(CHECK_SOURCES)/rtl/vdtlb_pkg.sv
+VERDICTS := $(CHECKS_BUILD)/verdicts.txt
+
+.PHONY: scan-flush-slice scan-flush-top
+
+scan-flush-slice:
 	$(MAKE) scan-flush SCAN_LEVEL=slice
+
+scan-flush-top:
 	$(MAKE) scan-flush SCAN_LEVEL=top
+
+own-checks:
+	@mkdir -p $(CHECKS_BUILD)/logs
+	@rm -f $(VERDICTS)
+	@for check in $(OWN_CHECKS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$check $(OWN_CHECK_SETTINGS) > $(CHECKS_BUILD)/logs/$$check.log 2>&1; then \
+			verdict=PASS; else verdict=FAIL; fi; \
+		echo "$$verdict $$check ($$(( $$(date +%s) - start )) s)" | tee -a $(VERDICTS); \
+	done
+	@echo "$$(grep -c '^PASS' $(VERDICTS)) passed, $$(grep -c '^FAIL' $(VERDICTS)) failed, see $(VERDICTS)"
+	@! grep -q '^FAIL' $(VERDICTS)

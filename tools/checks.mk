@@ -1,4 +1,8 @@
 CHECKS_BUILD := build/checks
+# The checks of the released design read the 1.2 sources (rtl/ and tb/ with the patches of eco/) and the
+# ECO's top, which make builds from the 1.1 top.
+CHECK_SOURCES ?= build/eco
+RELEASE_TOP ?= build/eco
 # The floorplan check and the sessions of flat timing run in laypnr, which takes the OpenROAD commands
 # of their scripts as they are. The clock tree check and the layout pictures stay on the open tool.
 LAYPNR_CHECK := laypnr -exit -no_init -no_splash
@@ -10,7 +14,8 @@ XCHECK_FAULT_BUILD := $(CHECKS_BUILD)/xcheck_fault
 XCHECK_TB := tests/xcheck/vdtlb_top_xcheck_tb.sv
 XCHECK_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
-XCHECK_RTL := rtl/vdtlb_pkg.sv $(filter-out rtl/vdtlb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+XCHECK_NAMES := rtl/vdtlb_pkg.sv $(filter-out rtl/vdtlb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+XCHECK_RTL := $(addprefix $(CHECK_SOURCES)/,$(XCHECK_NAMES))
 XCHECK_PATCH := tests/cases/xcheck_no_ready_reset.patch
 POPPY_SIM := poppy sim --threads 1 --build-threads 1 -nospecify --seed 1
 
@@ -25,13 +30,17 @@ tools-present:
 	done; exit $$missing
 
 # FLOORPLAN AND SCAN
+# FLOORPLAN_TOP_DEF may name the top's final DEF in place of its placed one.
+FLOORPLAN_TOP_DEF ?=
+
 # The check reads what the layout stages left in build/slice and build/top and builds nothing itself.
 floorplan-check:
 	@mkdir -p $(CHECKS_BUILD)
 	@status=0; \
 	for level in slice top; do \
 		log=$(CHECKS_BUILD)/floorplan_$$level.log; \
-		FLOORPLAN_LEVEL=$$level $(FLOORPLAN_CHECK) > $$log 2>&1 || status=1; \
+		placed=; [ $$level = top ] && placed=$(FLOORPLAN_TOP_DEF); \
+		FLOORPLAN_LEVEL=$$level PLACED_DEF=$$placed $(FLOORPLAN_CHECK) > $$log 2>&1 || status=1; \
 		grep -E '^(PASS|FAIL)  |passed, ' $$log || tail -n 20 $$log; \
 	done; \
 	exit $$status
@@ -106,7 +115,7 @@ define xcheck_files
 printf '%s\n' $(1) $(sort $(wildcard tb/models/*.sv)) $(foreach cell,$(XCHECK_CELLS),-v $(cell)) $(XCHECK_TB)
 endef
 
-xcheck:
+xcheck: $(ECO_SOURCES)
 	@mkdir -p $(XCHECK_BUILD)
 	@$(call xcheck_files,$(XCHECK_RTL)) > $(XCHECK_BUILD)/files.f
 	@status=0; \
@@ -116,13 +125,13 @@ xcheck:
 	exit $$status
 
 # The patch drops the reset of one ready flop in a copy of the RTL, and the check must catch it.
-xcheck-fault:
+xcheck-fault: $(ECO_SOURCES)
 	@rm -rf $(XCHECK_FAULT_BUILD)
 	@mkdir -p $(XCHECK_FAULT_BUILD)
-	@cp -r rtl $(XCHECK_FAULT_BUILD)/rtl
+	@cp -r $(CHECK_SOURCES)/rtl $(XCHECK_FAULT_BUILD)/rtl
 	@patch -s -p1 -d $(XCHECK_FAULT_BUILD) < $(XCHECK_PATCH) || \
 		{ echo "FAIL xcheck-fault: $(XCHECK_PATCH) no longer applies to rtl/"; exit 1; }
-	@$(call xcheck_files,$(addprefix $(XCHECK_FAULT_BUILD)/,$(XCHECK_RTL))) > $(XCHECK_FAULT_BUILD)/files.f
+	@$(call xcheck_files,$(addprefix $(XCHECK_FAULT_BUILD)/,$(XCHECK_NAMES))) > $(XCHECK_FAULT_BUILD)/files.f
 	@if $(POPPY_SIM) -f $(XCHECK_FAULT_BUILD)/files.f --top vdtlb_top_xcheck_tb > $(XCHECK_FAULT_BUILD)/run.log 2>&1; then \
 		echo "FAIL xcheck-fault: the testbench passed the patched RTL"; exit 1; fi
 	@grep -E 'X-CHECK' $(XCHECK_FAULT_BUILD)/run.log | head -n 5
@@ -137,12 +146,13 @@ xcheck-fault:
 MEASURE_BUILD := build/measure
 MEASURE_THREADS := 2
 FLAT_ESTIMATE ?=
-FLAT_INPUTS := FLAT_ESTIMATE="$(FLAT_ESTIMATE)" FLAT_THREADS=$(MEASURE_THREADS)
+FLAT_INPUTS := FLAT_ESTIMATE="$(FLAT_ESTIMATE)" FLAT_THREADS=$(MEASURE_THREADS) FLAT_TOP_NETLIST=$(RELEASE_TOP)/vdtlb_top.v \
+	FLAT_TOP_SPEF=$(RELEASE_TOP)/vdtlb_top.spef
 # The driver runs in tclsh and starts one session per mode and corner, and one per estimated level, with
 # these words before the script and the thread count.
 FLAT_TOOLS := FLAT_ESTIMATE_COMMAND="$(LAYPNR_CHECK)" FLAT_TIMING_COMMAND="$(LAYPNR_CHECK)"
 SLVT_SLICE ?= build/slice/final.def
-SLVT_TOP ?= build/top/final.def
+SLVT_TOP ?= $(RELEASE_TOP)/final.def
 MEASURE_FAULTS := $(MEASURE_BUILD)/faults
 
 .PHONY: flat-timing clock-tree slvt-share scan-flush measure-faults \
@@ -170,7 +180,7 @@ SCAN_LEVEL ?= slice
 SCAN_DB ?= $(abspath build/slice/3_place.odb)
 SCAN_BUILD := $(MEASURE_BUILD)/scan_$(SCAN_LEVEL)
 ifeq ($(SCAN_LEVEL),top)
-SCAN_NETLIST ?= $(abspath build/top/vdtlb_top.v)
+SCAN_NETLIST ?= $(abspath $(RELEASE_TOP)/vdtlb_top.v)
 SCAN_SLICE_NETLIST ?= build/slice/vdtlb_slice.v
 SCAN_CHAINS := 16
 SCAN_DEFINES := -DSCAN_TOP
@@ -291,7 +301,7 @@ layout-images:
 	@mkdir -p $(MEASURE_BUILD)/images
 	IMAGE_DEF=build/slice/final.def IMAGE_RESOLUTION=0.18 IMAGE_OUT=doc/images/slice_final.png \
 		$(IMAGE_DRAW) > $(MEASURE_BUILD)/images/slice.log 2>&1
-	python3 checks/top_image.py build/top/final.def --lef $(IMAGE_CELL_LEFS) build/slice/vdtlb_slice.lef \
+	python3 checks/top_image.py $(RELEASE_TOP)/final.def --lef $(IMAGE_CELL_LEFS) build/slice/vdtlb_slice.lef \
 		--width 1400 --out doc/images/top_final.png > $(MEASURE_BUILD)/images/top.log 2>&1
 
 # WALK ORDER AT THE SLICE PINS
@@ -307,17 +317,19 @@ ORDER_RUN := --top vdtlb_top_tb +test=race +seed=2
 
 .PHONY: order-check order-check-fault
 
-# $(1) folder that stands in for rtl/
+# $(1) folder that stands in for rtl/, $(2) folder that stands in for tb/
 define order_files
 python3 -c 'import json, sys; design = json.load(open("design.json")); \
 	names = design["files"] + design["bench"]["files"]; \
-	print(*[sys.argv[1] + name[3:] if name.startswith("rtl/") else name for name in names], sep="\n")' $(1) && \
+	roots = {"rtl/": sys.argv[1], "tb/": sys.argv[2]}; \
+	print(*[roots[name[:name.index("/") + 1]] + name[name.index("/"):] if name[:name.index("/") + 1] in roots else name \
+		for name in names], sep="\n")' $(1) $(2) && \
 	printf '%s\n' $(foreach cell,$(ORDER_CELLS),-v $(cell)) $(ORDER_CHECKER)
 endef
 
-order-check:
+order-check: $(ECO_SOURCES)
 	@mkdir -p $(ORDER_BUILD)
-	@{ $(call order_files,rtl); } > $(ORDER_BUILD)/files.f
+	@{ $(call order_files,$(CHECK_SOURCES)/rtl,$(CHECK_SOURCES)/tb); } > $(ORDER_BUILD)/files.f
 	@status=0; \
 	$(ORDER_SIM) -f $(ORDER_BUILD)/files.f $(ORDER_RUN) > $(ORDER_BUILD)/run.log 2>&1 || status=1; \
 	grep -E 'ORDER: |BENCH|PASS|FAIL' $(ORDER_BUILD)/run.log || tail -n 20 $(ORDER_BUILD)/run.log; \
@@ -326,13 +338,13 @@ order-check:
 
 # The patch lets the invalidation unit send the walk start without waiting for the fills already
 # sent, and the checker's own assertion must catch it.
-order-check-fault:
+order-check-fault: $(ECO_SOURCES)
 	@rm -rf $(ORDER_FAULT_BUILD)
 	@mkdir -p $(ORDER_FAULT_BUILD)
-	@cp -r rtl $(ORDER_FAULT_BUILD)/rtl
+	@cp -r $(CHECK_SOURCES)/rtl $(ORDER_FAULT_BUILD)/rtl
 	@patch -s -p1 -d $(ORDER_FAULT_BUILD) < $(ORDER_PATCH) || \
 		{ echo "FAIL order-check-fault: $(ORDER_PATCH) no longer applies to rtl/"; exit 1; }
-	@{ $(call order_files,$(ORDER_FAULT_BUILD)/rtl); } > $(ORDER_FAULT_BUILD)/files.f
+	@{ $(call order_files,$(ORDER_FAULT_BUILD)/rtl,$(CHECK_SOURCES)/tb); } > $(ORDER_FAULT_BUILD)/files.f
 	@if $(ORDER_SIM) -f $(ORDER_FAULT_BUILD)/files.f $(ORDER_RUN) > $(ORDER_FAULT_BUILD)/run.log 2>&1; then \
 		echo "FAIL order-check-fault: the run passed the patched RTL"; exit 1; fi
 	@grep 'ORDER: .* sees iv_start ' $(ORDER_FAULT_BUILD)/run.log | head -n 5
