@@ -20,8 +20,8 @@ switch -- $level {
         source flow/top/libraries.tcl
         source flow/top/checks.tcl
         set design vdtlb_top
-        set database $build_dir/8_eco.odb
-        set spef $build_dir/$design.spef
+        set database $env(TOP_DB)
+        set spef $env(TOP_SPEF)
         read_db $database
         source $platform/setRC.tcl
     }

@@ -1,5 +1,5 @@
 # ABSTRACT OF THE TOP
-# Written from the final database (8_eco.odb) as the slice's is written (flow/slice/abstract_lef.tcl):
+# Written from the final database (TOP_DB) as the slice's is written (flow/slice/abstract_lef.tcl):
 # every layer that the top occupies is blocked, the block is cut back to the die, and supply shapes that
 # really lie outside the die become obstructions of their own. Everything is found by query, so a new
 # pin plan or grid needs no edit here.
@@ -9,7 +9,7 @@ set out_dir $env(HANDOFF_DIR)
 file mkdir $out_dir
 set design vdtlb_top
 
-read_db $build_dir/8_eco.odb
+read_db $env(TOP_DB)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
