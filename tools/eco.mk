@@ -9,6 +9,11 @@ ECO_SOURCES := $(ECO_BUILD)/sources.done
 ECO_TOP_RTL := $(addprefix $(ECO_BUILD)/,$(TOP_RTL))
 ECO_NETLIST := $(ECO_BUILD)/synth.v
 
+# The checks and hand-off views of the released design read the 1.2 sources (rtl/ and tb/ with the
+# patches of eco/) and the ECO's top.
+CHECK_SOURCES ?= $(ECO_BUILD)
+RELEASE_TOP ?= $(ECO_BUILD)
+
 .PHONY: eco-sources eco-synth
 
 eco-sources: $(ECO_SOURCES)
@@ -129,4 +134,27 @@ eco-fingerprint-fault:
 	@if python3 flow/eco/fingerprint.py $(ECO_FAULTS)/start_moved.def --compare $(ECO_FINGERPRINT) \
 		> $(ECO_FAULTS)/$@.log 2>&1; then echo "FAIL $@: the check passed a start with a moved cell"; exit 1; fi
 	@grep '^FAIL  fingerprint' $(ECO_FAULTS)/$@.log || { echo "FAIL $@: no fingerprint failure"; exit 1; }
+	@echo "PASS $@"
+
+# The ECO changes no pin or supply shape, so the top's abstract written from the 1.1 database must equal
+# the one in the hand-off folder, written from the ECO's.
+ECO_LEF_1_1 := $(ECO_BUILD)/lef_1_1
+
+.PHONY: eco-lef-compare eco-lef-compare-fault
+
+eco-lef-compare:
+	@mkdir -p $(ECO_LEF_1_1) $(ECO_LOGS)
+	@HANDOFF_DIR=$(ECO_LEF_1_1) TOP_DB=$(ECO_START_DB) $(HANDOFF_LAYPNR) flow/top/abstract_lef.tcl \
+		> $(ECO_LOGS)/lef_1_1.log 2>&1 || { tail -n 5 $(ECO_LOGS)/lef_1_1.log; echo "FAIL $@: the 1.1 abstract was not written"; exit 1; }
+	@python3 checks/lef_compare.py $(ECO_LEF_1_1)/vdtlb_top.lef $(HANDOFF_TOP)/vdtlb_top.lef
+
+# A copy of the hand-off abstract without one pin must fail the comparison.
+eco-lef-compare-fault:
+	@mkdir -p $(ECO_FAULTS)
+	@python3 checks/lef_compare.py $(ECO_LEF_1_1)/vdtlb_top.lef $(HANDOFF_TOP)/vdtlb_top.lef | grep '^PASS' || \
+		{ echo "FAIL $@: the clean abstracts differ, so the case proves nothing"; exit 1; }
+	@python3 tests/cases/break_lef.py $(HANDOFF_TOP)/vdtlb_top.lef --pin 'ahb_hresp' --remove --out $(ECO_FAULTS)/vdtlb_top_no_pin.lef
+	@if python3 checks/lef_compare.py $(ECO_LEF_1_1)/vdtlb_top.lef $(ECO_FAULTS)/vdtlb_top_no_pin.lef > $(ECO_FAULTS)/$@.log 2>&1; then \
+		echo "FAIL $@: the comparison passed an abstract without ahb_hresp"; exit 1; fi
+	@grep 'pin ahb_hresp is missing' $(ECO_FAULTS)/$@.log || { echo "FAIL $@: the missing pin was not named"; exit 1; }
 	@echo "PASS $@"

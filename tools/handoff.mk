@@ -19,8 +19,8 @@ HANDOFF_CORNERS := ss tt ff
 
 HANDOFF_SLICE_LEF := $(SLICE_BUILD)/vdtlb_slice.lef
 HANDOFF_SLICE_VIEWS := $(SLICE_BUILD)/vdtlb_slice_ss.lib $(SLICE_BUILD)/vdtlb_slice_tt.lib $(SLICE_BUILD)/vdtlb_slice_ff.lib
-HANDOFF_TOP_DB := $(TOP_BUILD)/8_eco.odb
-HANDOFF_TOP_SPEF := $(TOP_BUILD)/vdtlb_top.spef
+HANDOFF_TOP_DB := $(RELEASE_TOP)/9_eco.odb
+HANDOFF_TOP_SPEF := $(RELEASE_TOP)/vdtlb_top.spef
 HANDOFF_SLICE_DB := $(SLICE_BUILD)/6_finish.odb
 HANDOFF_SLICE_SPEF := $(SLICE_BUILD)/vdtlb_slice.spef
 
@@ -39,8 +39,8 @@ HANDOFF_SLICE_LINKS := vdtlb_slice.gds:$(SLICE_BUILD)/final.gds vdtlb_slice.lef:
 	vdtlb_slice_ff.lib:$(SLICE_BUILD)/vdtlb_slice_ff.lib vdtlb_slice.v:$(SLICE_BUILD)/vdtlb_slice.v \
 	vdtlb_slice.spef:$(SLICE_BUILD)/vdtlb_slice.spef vdtlb_slice.odb:$(SLICE_BUILD)/6_finish.odb \
 	vdtlb_slice.def:$(SLICE_BUILD)/final.def
-HANDOFF_TOP_LINKS := vdtlb_top.gds:$(TOP_BUILD)/final.gds vdtlb_top.v:$(TOP_BUILD)/vdtlb_top.v \
-	vdtlb_top.spef:$(TOP_BUILD)/vdtlb_top.spef vdtlb_top.odb:$(TOP_BUILD)/8_eco.odb vdtlb_top.def:$(TOP_BUILD)/final.def
+HANDOFF_TOP_LINKS := vdtlb_top.gds:$(RELEASE_TOP)/final.gds vdtlb_top.v:$(RELEASE_TOP)/vdtlb_top.v \
+	vdtlb_top.spef:$(RELEASE_TOP)/vdtlb_top.spef vdtlb_top.odb:$(HANDOFF_TOP_DB) vdtlb_top.def:$(RELEASE_TOP)/final.def
 
 .PHONY: handoff-views handoff-slice handoff-top handoff-check handoff-check-fault
 
@@ -76,15 +76,18 @@ $(HANDOFF_STAMPS)/top_files.sha: $(foreach link,$(HANDOFF_TOP_LINKS),$(lastword 
 # TOP ABSTRACT
 $(HANDOFF_TOP)/vdtlb_top.lef: $(HANDOFF_STAMPS)/top_lef.sha
 	@mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_DIR=$(HANDOFF_TOP) $(HANDOFF_LAYPNR) flow/top/abstract_lef.tcl > $(HANDOFF_LOGS)/top_abstract_lef.log 2>&1
+	HANDOFF_DIR=$(HANDOFF_TOP) TOP_DB=$(HANDOFF_TOP_DB) $(HANDOFF_LAYPNR) flow/top/abstract_lef.tcl \
+		> $(HANDOFF_LOGS)/top_abstract_lef.log 2>&1
 
 # TOP TIMING VIEWS
-# One session a corner, each with only the libraries and the slice view of its corner.
+# One session a corner, each with only the libraries and the slice view of its corner. The database and
+# extraction come from HANDOFF_TOP_DB and HANDOFF_TOP_SPEF, so the views of another layout (the ECO's)
+# are written by setting these two.
 define handoff_top_view
 $(HANDOFF_TOP)/vdtlb_top_$(1).lib: $(HANDOFF_STAMPS)/top_views.sha
 	@mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_DIR=$(HANDOFF_TOP) TOP_CORNER=$(1) SLICE_VIEW=$(SLICE_BUILD)/vdtlb_slice_$(1).lib $(HANDOFF_LAYPNR) \
-		flow/top/timing_view.tcl > $(HANDOFF_LOGS)/top_timing_view_$(1).log 2>&1
+	HANDOFF_DIR=$(HANDOFF_TOP) TOP_CORNER=$(1) SLICE_VIEW=$(SLICE_BUILD)/vdtlb_slice_$(1).lib TOP_DB=$(HANDOFF_TOP_DB) \
+		TOP_SPEF=$(HANDOFF_TOP_SPEF) $(HANDOFF_LAYPNR) flow/top/timing_view.tcl > $(HANDOFF_LOGS)/top_timing_view_$(1).log 2>&1
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,$(corner))))
 
@@ -92,7 +95,8 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,$(corner))))
 define handoff_sdc
 $(HANDOFF_$(2))/vdtlb_$(1)_$(3).sdc: $(HANDOFF_STAMPS)/$(1)_sdc.sha
 	@mkdir -p $(HANDOFF_LOGS) $$(@D)
-	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(3) HANDOFF_SDC=$$@ $(HANDOFF_LAYPNR) flow/common/write_sdc.tcl \
+	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(3) HANDOFF_SDC=$$@ TOP_DB=$(HANDOFF_TOP_DB) TOP_SPEF=$(HANDOFF_TOP_SPEF) \
+		$(HANDOFF_LAYPNR) flow/common/write_sdc.tcl \
 		> $(HANDOFF_LOGS)/$(1)_write_sdc_$(3).log 2>&1
 endef
 $(foreach mode,$(HANDOFF_SLICE_MODES),$(eval $(call handoff_sdc,slice,SLICE,$(mode))))
