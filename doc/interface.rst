@@ -94,11 +94,15 @@ AHB-Lite port, north edge
 A 32-bit AHB-Lite slave on ``clk_fab``: ``ahb_hsel``, ``ahb_haddr[11:0]``,
 ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
 ``ahb_hready`` in, and ``ahb_hrdata[31:0]``, ``ahb_hreadyout`` and ``ahb_hresp``
-out. Only word accesses (``hsize`` 2) to word-aligned addresses are served; any
-other size ends with an ERROR response and changes nothing. A read of an
-unmapped address returns 0 and a write to one, or to a read-only register, is
-ignored, both with OKAY. Every access inserts wait states while it crosses to
-the core clock. Bursts are served as single transfers, so NONSEQ and SEQ are
+out. Only word accesses (``hsize`` 2) to word-aligned addresses of a mapped
+word are served. Any other size, a write to a read-only or unmapped word and a
+read of an unmapped word end with the two-cycle ERROR response and change
+nothing. The mapped words are those of the register table below, and only
+``rw`` words take writes. Release 1.1 ended a write to a read-only or unmapped
+word and a read of an unmapped word with OKAY, ignoring the write and
+returning 0 for the read. Every access that is served inserts wait states
+while it crosses to the core clock, and a refused one ends in the two cycles
+of the ERROR response. Bursts are served as single transfers, so NONSEQ and SEQ are
 taken alike, and IDLE and BUSY alike start nothing. Only ``htrans[1]`` is
 therefore read.
 

@@ -465,6 +465,28 @@ into a held register, and raises an acknowledge, which the fabric side sees
 through its own synchronizer. The request then falls, and the acknowledge
 follows it. A register access takes about 9 fabric cycles of wait states.
 
+The fabric side checks the word before it raises the request. The address
+phase registers ``haddr[11:2]``, ``hwrite`` and the size check with the
+transfer, and the next cycle decides from those registers alone:
+
+========================= ====== ======
+word (``haddr[11:2]``)    read   write
+========================= ====== ======
+0x000 ``CTRL``            served served
+0x001 ``STATUS``          served ERROR
+0x004 to 0x00A counters   served ERROR
+0x040 to 0x04F masks      served served
+any other word            ERROR  ERROR
+========================= ====== ======
+
+A refused access, like one of the wrong size, ends with the two-cycle ERROR
+response and raises no request, so the core side never sees it and the
+handshake is the same for every access that is served. In the RTL the decode
+gives ``address_ok``, and the request and the ERROR take ``phase_word &
+address_ok`` where release 1.1 took ``phase_word``. No register is added.
+Release 1.1 served every word access, ignored writes to read-only and unmapped
+words, and read unmapped words as 0.
+
 Scan and test
 -------------
 
