@@ -6,7 +6,9 @@ and had only the requirements and the plan. Every finding came with a case
 that fails, worked step by step. A second review of the plan,
 also made from the requirements and the plan alone, gave findings DR-14 to
 DR-18. Each finding below has been
-fixed in the specification, or narrowed where the row says so.
+fixed in the specification, or narrowed where the row says so. The plan of
+release 1.2, a change of function in metal only, was reviewed the same way
+with the requirements and the released design, and gave DR-19 to DR-23.
 
 Tests are named as they are run. Slice bench cases run as ``tb/slice
 +test=NAME`` and top bench cases as ``+test=NAME``. Model runs are the
@@ -229,3 +231,66 @@ Findings
        it holds ``hreadyout`` low over a transfer until the rest of the
        front end has left reset.
      - ``+test=reset_handshake``
+   * - DR-19
+     - high
+     - The 1.2 patch is derived by comparing the 1.1 netlist with a
+       synthesis of the patched RTL. Gate and net names differ between the
+       two syntheses, the routed flops are scan flops with ``QN`` only, and
+       copying the changed registers' fan-in cones adds and removes cells of
+       kinds that no spare group holds, so the base layers change.
+     - The edit is written by hand: the decode on 14 spare cells of groups
+       18 and 19 in the centre channel, and one cut that moves the loads of
+       ``phase_word`` onto ``phase_word & address_ok``. The RTL patch adds
+       no register.
+     - Sign-off of ``signoff/vdtlb_top_eco.toml``: ``equiv`` against the
+       synthesized patched RTL, ``rtl``, and ``frozen`` with no cell added,
+       removed, moved or resized
+   * - DR-20
+     - high
+     - The ECO's start is rebuilt by make, whose ECO round reads an optional
+       hold margin and parasitics folder. With either set, or with another
+       tool version, the rebuilt 1.1 top holds cells that the 1.1 base
+       layers lack, and ``[frozen]`` compares against that rebuild and
+       passes.
+     - A committed fingerprint of the 1.1 release run's final DEF
+       (components, masters, places). The ECO stage refuses any other start
+       and any start built with an override.
+     - ``make eco-fingerprint-check`` and its fault case
+       ``eco-fingerprint-fault`` (one cell moved by a site)
+   * - DR-21
+     - medium
+     - The spares beside the front end lie next to the ``clk_core`` and
+       ``clk_fab`` trunks of the centre channel. The router moves neighbours
+       and clock trunks when it routes, so every sink's arrival and the port
+       registers' mean (364.1 ps at SS at 1.1) move while the
+       ``clock_tree`` item, which compares cells, places and sinks, still
+       passes. The M8 and M9 grid has no ``layers`` entry.
+     - Only the edited nets are routed, with every other net held as special
+       wiring and widened by its non-default rule, and their wiring is
+       spliced back. ``layers`` keeps M8, M9, V7 and V8. Goals bound the
+       rerouted nets to 30 and the port registers' mean arrival to 1 ps
+       from 1.1 for each clock.
+     - ``signoff/vdtlb_top_eco.toml`` goals, and the clock tree, flat timing
+       and hand-off checks on the ECO's top
+   * - DR-22
+     - high
+     - The locked 1.1 testbench reads unmapped words and writes read-only
+       ones, and fails on ERROR. A later full-layer respin that builds
+       ``rtl/`` as it stands drops the 1.2 function while that testbench
+       still passes.
+     - ``rtl/`` and ``tb/`` stay as released in 1.1, and the 1.2 function
+       and its tests are patches in ``eco/``. A full-layer respin first
+       folds the patches into ``rtl/`` and ``tb/``.
+     - ``signoff lock``, and the patched testbench's runs in the function
+       checks of ``signoff/vdtlb_top_eco.toml``
+   * - DR-23
+     - medium
+     - The interface specification says that an unmapped read returns 0
+       with OKAY and the integration notes say that the spares take no
+       signal, while the 1.2 views answer ERROR. A register dump from 0x000
+       to 0x02C takes a bus error at 0x008 against the document.
+     - The interface specification gives the 1.2 rule and notes the 1.1
+       one, and the integration notes list the spare cells used and the
+       views replaced.
+     - ``+test=registers`` of the patched testbench, over every word class
+       in both directions

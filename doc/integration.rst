@@ -11,6 +11,36 @@ The figures below are those of release 1.1, the release run of both levels
 the same run, unless a line names another run. Run names are those of the
 run records.
 
+Release 1.2
+-----------
+
+Release 1.2 changes one rule of the AHB-Lite front end, in metal only, on
+the spare cells of the 1.1 top. The base layers of 1.1, the slice, the
+outline, the pin plan, the pin layers and blockage, the port budgets, the
+modes and the abstract are those of release 1.1. What chip integration sees
+change:
+
+- Register map. A write to a read-only or unmapped word and a read of an
+  unmapped word end with the two-cycle ERROR response and change nothing.
+  Release 1.1 ended them with OKAY, ignored the write and read 0. Software
+  that dumps a range of the map with holes in it (0x008, 0x00C and 0x02C to
+  0x0FC) takes a bus error at each hole. The rule is in the interface
+  specification, section AHB-Lite port.
+- Spare cells. The top's 300 spare cells are 280 gates and flops and the
+  20 groups' tie cells. 14 of the gates now carry the decode, 8 in group 18
+  and 6 in group 19, both in the centre channel below the front end
+  (``flow/eco/README.rst`` names each). 266 are left: 14 in each of the
+  other 18 groups, 6 in group 18 and 8 in group 19. The slice's spare cells
+  are all free.
+- Views replaced. The top's GDS, netlist, SPEF, Liberty at SS, TT and FF,
+  SDC of each mode, database and DEF are written again from the ECO's
+  database. The LEF equals that of release 1.1 pin for pin. The ECO's
+  database is read from its DEF, which lists the two supply pins first, so
+  they now come first in the LEF too.
+- Timing view. The Liberty views of the top now hold the full adder arcs
+  between two outputs that the views of 1.1 dropped, so the hand-off check
+  passes at every port (section Hand-off views).
+
 Release 1.1
 -----------
 
