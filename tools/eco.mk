@@ -158,3 +158,32 @@ eco-lef-compare-fault:
 		echo "FAIL $@: the comparison passed an abstract without ahb_hresp"; exit 1; fi
 	@grep 'pin ahb_hresp is missing' $(ECO_FAULTS)/$@.log || { echo "FAIL $@: the missing pin was not named"; exit 1; }
 	@echo "PASS $@"
+
+# The 1.2 testbench must fail on the 1.1 RTL, which answers refused accesses with OKAY, and pass on
+# the patched RTL in the same run.
+ECO_BENCH_RUN := --top vdtlb_top_tb +test=registers +seed=5
+
+# $(1) folder that stands in for rtl/
+define eco_bench_files
+python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	names = design["files"] + design["bench"]["files"]; \
+	print(*[sys.argv[1] + name[3:] if name.startswith("rtl/") else \
+		"$(CHECK_SOURCES)/" + name if name.startswith("tb/top/") else name for name in names], sep="\n")' $(1) && \
+	printf '%s\n' $(foreach cell,$(XCHECK_CELLS),-v $(cell))
+endef
+
+.PHONY: eco-bench-fault
+
+eco-bench-fault: $(ECO_SOURCES)
+	@mkdir -p $(ECO_FAULTS)/bench
+	@{ $(call eco_bench_files,$(CHECK_SOURCES)/rtl); } > $(ECO_FAULTS)/bench/patched.f
+	@{ $(call eco_bench_files,rtl); } > $(ECO_FAULTS)/bench/frozen.f
+	@$(POPPY_SIM) -f $(ECO_FAULTS)/bench/patched.f $(ECO_BENCH_RUN) > $(ECO_FAULTS)/bench/patched.log 2>&1 || \
+		{ grep -E 'ERROR|BENCH' $(ECO_FAULTS)/bench/patched.log | head -n 5; \
+		echo "FAIL $@: the 1.2 testbench fails on the 1.2 RTL, so the case proves nothing"; exit 1; }
+	@if $(POPPY_SIM) -f $(ECO_FAULTS)/bench/frozen.f $(ECO_BENCH_RUN) > $(ECO_FAULTS)/bench/frozen.log 2>&1; then \
+		echo "FAIL $@: the 1.2 testbench passed the 1.1 RTL"; exit 1; fi
+	@grep -E 'ended with OKAY, expected ERROR' $(ECO_FAULTS)/bench/frozen.log | head -n 3
+	@grep -q 'ended with OKAY, expected ERROR' $(ECO_FAULTS)/bench/frozen.log || \
+		{ echo "FAIL $@: the run failed, but not on an OKAY where ERROR was due"; exit 1; }
+	@echo "PASS $@"
