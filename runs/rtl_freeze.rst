@@ -67,3 +67,16 @@ The two bench cases that the models asked for are now written
   synthesized cells against 21,924 before. The outline and the ports are
   unchanged, and the top RTL is unchanged. The specification gives the enable
   under Slice storage.
+
+- Release 1.2 changes the AHB-Lite front end's answer to refused register
+  accesses. ``rtl/`` and ``tb/`` stay as released in 1.1, and the change is
+  the patch ``eco/ahb_error_response.patch`` to ``vdtlb_ahb_slave.sv``, with
+  the testbench patch beside it, which make applies to a copy in
+  ``build/eco/``. The reason is the interface specification's 1.2 rule for
+  the register map (section AHB-Lite port) and review findings DR-19 to
+  DR-23. The locked 1.1 testbench fails on the patched RTL at its first
+  unmapped read, and the patched testbench fails on the 1.1 RTL
+  (``make eco-bench-fault``). The patch adds no register, and the top has
+  9,291 synthesized cells against 9,264. The outline, the ports and the
+  slice are unchanged, and the layout change is the metal-only ECO of
+  ``flow/eco/``.
