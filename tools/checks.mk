@@ -1,8 +1,4 @@
 CHECKS_BUILD := build/checks
-# The checks of the released design read the 1.2 sources (rtl/ and tb/ with the patches of eco/) and the
-# ECO's top, which make builds from the 1.1 top.
-CHECK_SOURCES ?= build/eco
-RELEASE_TOP ?= build/eco
 # The floorplan check and the sessions of flat timing run in laypnr, which takes the OpenROAD commands
 # of their scripts as they are. The clock tree check and the layout pictures stay on the open tool.
 LAYPNR_CHECK := laypnr -exit -no_init -no_splash
