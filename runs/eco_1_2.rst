@@ -43,7 +43,7 @@ figure                      1.1 top (r23)     ECO (e1)
 cells (placed, no fill)     17,562            17,562
 spare cells used            0                 14
 nets rerouted               none              30
-wire length                 520,545 um        521,340 um
+wire length                 520,558 um        521,340 um
 setup, func, SS             +26.7 ps          +26.7 ps
 hold, func, FF              +16.6 ps          +16.6 ps
 decode paths, func, SS/FF   none              +1,045.6 / +107.0 ps

@@ -29,3 +29,20 @@ vdtlb_top,setup_slack_ns,0.025362
 vdtlb_top,synth_cells,9264
 vdtlb_top,timed_endpoints,28807
 vdtlb_top,wire_length_um,520545
+vdtlb_top_eco,bench_latency_cycles,7
+vdtlb_top_eco,bench_peak_per_kcycle,2000
+vdtlb_top_eco,bench_sustained_per_kcycle,1861
+vdtlb_top_eco,bench_walk_cycles,795
+vdtlb_top_eco,cell_area_um2,3061.26
+vdtlb_top_eco,core_area_um2,114819
+vdtlb_top_eco,die_area_um2,217138
+vdtlb_top_eco,excepted_endpoints,476
+vdtlb_top_eco,exceptions,23
+vdtlb_top_eco,hold_slack_ns,0.016613
+vdtlb_top_eco,max_delays_ns,12.433
+vdtlb_top_eco,period_ns,0.833
+vdtlb_top_eco,power_mw,274.347
+vdtlb_top_eco,setup_slack_ns,0.026739
+vdtlb_top_eco,synth_cells,9291
+vdtlb_top_eco,timed_endpoints,28807
+vdtlb_top_eco,wire_length_um,521339
