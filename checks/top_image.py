@@ -21,6 +21,7 @@ UNITS = [
     ("port buffers", r"^(input|output)\d", "#a0ffa0"),
     ("repair buffers", r"^(rebuffer|split|load_slew|max_length|max_cap|gain|clone)\d", "#8c8c8c"),
     ("slice crossings", r"^(spine|return)_(root|trunk|tap|repeater)\d", "#e0e0a0"),
+    ("spare cells in use", r"(?!)", "#00ffff"),
     ("spare cells", r"^spare_\d", "#ff8000"),
     ("other logic", r"", "#7a5c3a"),
 ]
@@ -132,7 +133,20 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and slice LEF files")
     parser.add_argument("--out", required=True, help="PNG file")
     parser.add_argument("--width", type=int, default=1300, help="picture width in pixels")
+    parser.add_argument("--spare-record", help="spare cell record of an ECO, whose used cells are drawn apart")
     arguments = parser.parse_args()
+
+    used_spares = set()
+    if arguments.spare_record:
+        section = None
+        for line in read_text(arguments.spare_record).splitlines():
+            if line and not line.startswith(" "):
+                section = line.strip()
+            elif section == "used" and line.strip():
+                used_spares.add(line.split()[0])
+        if not used_spares:
+            fail(f"{arguments.spare_record} lists no used spare cell")
+    used_index = next(index for index, (label, _, _) in enumerate(UNITS) if label == "spare cells in use")
 
     macros = read_lefs(arguments.lef)
     die, cells, ports = read_def(arguments.placed)
@@ -168,7 +182,10 @@ def main():
         elif macro["class"].startswith(("CORE SPACER", "CORE WELLTAP", "ENDCAP")):
             top.shapes(layer_rows).insert(box)
         else:
-            index = next(index for index, rule in enumerate(unit_rules) if rule.search(name))
+            if name in used_spares:
+                index = used_index
+            else:
+                index = next(index for index, rule in enumerate(unit_rules) if rule.search(name))
             top.shapes(unit_layers[index]).insert(box)
             counts[index] += 1
     for x, y in ports:
