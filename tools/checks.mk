@@ -298,7 +298,8 @@ layout-images:
 	IMAGE_DEF=build/slice/final.def IMAGE_RESOLUTION=0.18 IMAGE_OUT=doc/images/slice_final.png \
 		$(IMAGE_DRAW) > $(MEASURE_BUILD)/images/slice.log 2>&1
 	python3 checks/top_image.py $(RELEASE_TOP)/final.def --lef $(IMAGE_CELL_LEFS) build/slice/vdtlb_slice.lef \
-		--width 1400 --out doc/images/top_final.png > $(MEASURE_BUILD)/images/top.log 2>&1
+		--spare-record $(RELEASE_TOP)/reports/spare_cells.txt --width 1400 --out doc/images/top_final.png \
+		> $(MEASURE_BUILD)/images/top.log 2>&1
 
 # WALK ORDER AT THE SLICE PINS
 # The top bench runs unchanged, with a checker bound into every slice. poppy adds one thread of its
