@@ -187,3 +187,19 @@ eco-bench-fault: $(ECO_SOURCES)
 	@grep -q 'ended with OKAY, expected ERROR' $(ECO_FAULTS)/bench/frozen.log || \
 		{ echo "FAIL $@: the run failed, but not on an OKAY where ERROR was due"; exit 1; }
 	@echo "PASS $@"
+
+# The 1.1 top has no decode, so timing its paths there must fail.
+ECO_MODE_FAULT := $(ECO_FAULTS)/mode_paths
+
+.PHONY: eco-mode-paths-fault
+
+eco-mode-paths-fault:
+	@mkdir -p $(ECO_MODE_FAULT)/reports
+	@ln -sfn $(abspath $(ECO_START_DB)) $(ECO_MODE_FAULT)/9_eco.odb
+	@ln -sfn $(abspath $(TOP_BUILD)/vdtlb_top.spef) $(ECO_MODE_FAULT)/vdtlb_top.spef
+	@if ECO_MODE=func ECO_BUILD=$(ECO_MODE_FAULT) TOP_BUILD=$(ECO_MODE_FAULT) SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) \
+		SLICE_FAST_LIB=$(SLICE_FAST_LIB) THREADS=$(THREADS) laypnr -threads $(THREADS) -exit flow/eco/mode_paths.tcl \
+		> $(ECO_MODE_FAULT)/run.log 2>&1; then echo "FAIL $@: the paths were timed on the 1.1 top"; exit 1; fi
+	@grep -q 'no decode net' $(ECO_MODE_FAULT)/run.log || { tail -n 3 $(ECO_MODE_FAULT)/run.log; \
+		echo "FAIL $@: the run failed, but not for want of the decode"; exit 1; }
+	@echo "PASS $@"
