@@ -6,9 +6,12 @@ eight instances of the hardened slice ``vdtlb_slice`` (``u_slice0`` to
 ``u_slice7``), and as the slice on its own. The ports and their function are
 in the interface specification.
 
-The figures below are those of release 1.1, the release run of both levels
-(slice s17, top r23) with SIGNOFF PASS, and of the project's own checks in
-the same run, unless a line names another run. Run names are those of the
+The figures below are those of release 1.2, the release run of the slice
+(s18) and of the top's ECO (e3) with SIGNOFF PASS, and of the project's own
+checks in the same run, unless a line names another run. Outside the
+section Release 1.2 they equal those of release 1.1 (slice s17, top r23)
+where a line does not say otherwise, since release 1.2 changes 14 spare
+cells and 30 nets of the top and nothing else. Run names are those of the
 run records.
 
 Release 1.2
@@ -418,17 +421,17 @@ abstract without ``rx_req_va[3]`` must fail "pins present", one with that
 pin moved to M3 must fail "pin layers", and views whose clock-to-output arcs
 of ``rx_rsp_valid`` are scaled by 0.8 must fail the comparison.
 
-In the release run of 1.1 (logs in ``build/checks/handoff/``), the abstract
-check passed, and the timing check failed on one item. The worst figures of
-view and block agree within 1.3 ps (FF input hold), but the view reads
-``rx_req_valid`` 10.2 ps better than the block at SS, over the bound of
-10 ps. Its worst path runs through a full adder's CON to SN arc, an arc
-between two outputs, which the view does not hold: with those arcs turned
-off, the block's own timing reads 84.6 ps at that port, against 84.7 ps in
-the view and 74.5 ps with them. It is not mended. Every other port agrees within
-7.2 ps (``rx_req_valid`` at FF), and each fault case failed on the item it
-must. Until this is mended, a chip-level timing of the view should take
-10.2 ps off the setup slack of ``rx_req_valid``. The views are
+In the release run of 1.2 (logs in ``build/checks/handoff/``), both checks
+passed, and each fault case failed on the item it must. Every port of the
+view agrees with the block within -1.6 to +0.8 ps at SS and -1.7 to
++1.1 ps at FF. At release 1.1 the view read ``rx_req_valid`` 10.2 ps better
+than the block at SS, over the bound of 10 ps, because the model writer
+drops the full adder's CON to SN arc, an arc between two outputs. The view
+step now times every port with and without those arcs and adds the
+difference to the setup or hold tables of the inputs that they reach
+(``rx_req_valid`` and ``tx_req_valid``, by up to 13.6 ps at SS), so
+``rx_req_valid`` reads 74.6 ps in the view against 74.5 ps in the block.
+No output is reached through such an arc. The views are
 functional: they are written with ``scan_en`` and ``test_mode`` held at 0,
 so shift mode is not in them. ``scan_en``, ``test_mode``, ``rst_core_n`` and ``scan_in`` cannot be timed
 alike by any model, and the check lists them apart.

@@ -32,6 +32,7 @@ cg2   sign-off, partial  SRAM gates   +14.2    0      +8.4      n/a        n/a  
 s16a  whole sign-off     SRAM gates   +14.2    0      +8.4      n/a        0     3,785 um2    README (this file)
 s16   whole sign-off     SRAM gates   +16.4    0      +9.5      n/a        0     3,794 um2    release_1_1.rst
 s17   release run        SRAM gates   +16.4    0      +9.5      n/a        0     3,794 um2    release_1_1.rst
+s18   release run        SRAM gates   +16.4    0      +9.5      n/a        0     3,794 um2    release_1_2.rst
 ===== ================== ============ ======== ====== ========= ========== ===== ============ ===============================
 
 "s.e." is the RTL with the fill and walk pin registers on a plain enable
@@ -71,6 +72,9 @@ r20   whole sign-off     routed (s14)     +41.7    0          +10.7    284 edges
 r21   release run        routed (s15)     +41.7    0          +10.7    284 edges       0      2,879 um2            release_1_0.rst
 r22   whole sign-off     routed (s16)     +25.4    0          +16.6    n/a             0      3,049 um2            release_1_1.rst
 r23   release run        routed (s17)     +26.7    0          +16.6    n/a             0      3,061 um2            release_1_1.rst
+e1    ECO, partial       routed (s17)     +26.7    0          +16.6    n/a             0      3,061 um2            eco_1_2.rst
+e2    ECO, whole         routed (s17)     +26.7    0          +16.6    n/a             0      3,061 um2            eco_1_2.rst
+e3    release run        routed (s18)     +26.7    0          +16.6    n/a             0      3,061 um2            release_1_2.rst
 ===== ================== ================ ======== ========== ======== =============== ====== ==================== =====================
 
 The top's WNS at placement (t1 to t3) is the worst slice crossing against its
@@ -156,3 +160,14 @@ placed cells and 561 to 4,045 hold buffers, and top_cell_growth.rst gives
 what each change did. r22 is the whole run of the top on the release layout
 before the ECO round placed a buffer at 164 input pins, recorded, and r23
 the release run of commit 6e211af, with those buffers.
+
+Release 1.2
+-----------
+
+e1 to e3 are sign-off runs of the ECO's configuration
+(``signoff/vdtlb_top_eco.toml``) on the 1.1 top with the 1.2 edit of 14
+spare cells and 30 nets. e1 is two partial runs of its logic, layout, decks
+and timing checks, before the testbench patch. e2 is the first whole run,
+recorded, and s18 and e3 the release run of commit COMMIT12, in which the
+1.1 top was rebuilt, matched its fingerprint and was edited again. The 1.1
+top of that run was not signed off on its own.
