@@ -168,6 +168,6 @@ e1 to e3 are sign-off runs of the ECO's configuration
 (``signoff/vdtlb_top_eco.toml``) on the 1.1 top with the 1.2 edit of 14
 spare cells and 30 nets. e1 is two partial runs of its logic, layout, decks
 and timing checks, before the testbench patch. e2 is the first whole run,
-recorded, and s18 and e3 the release run of commit COMMIT12, in which the
+recorded, and s18 and e3 the release run of commit dbd20b5, in which the
 1.1 top was rebuilt, matched its fingerprint and was edited again. The 1.1
 top of that run was not signed off on its own.

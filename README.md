@@ -10,13 +10,13 @@ to its slice. It is built in ASAP7.
 
 ![Routed top level: eight slices in two rows around the spine](doc/images/top_final.png)
 
-**Release 1.2, signed off.** The release run of commit COMMIT12 gave
+**Release 1.2, signed off.** The release run of commit dbd20b5 gave
 SIGNOFF PASS with `signoff run --release` on the slice (s18) and on the
 ECO's configuration of the top (e3). It was `make signoff THREADS=8
 SIGNOFF_JOBS=8` in a clean checkout, which rebuilt the slice and the 1.1 top
-to GDS, applied the ECO, signed both off, ran every own check (OWNCHECKS
-passed, 0 failed, each fault case failing as it must) and wrote the hand-off
-views. It took MINUTES minutes. Release 1.2 is the block's first change of
+to GDS, applied the ECO, wrote the hand-off views, signed both levels off
+and ran every own check (41 passed, 0 failed, each fault case failing as it
+must). It took 62 minutes. Release 1.2 is the block's first change of
 function after release, made as a late fix in metal only: a write to a
 read-only or unmapped register word and a read of an unmapped word now end
 with the AHB-Lite ERROR response, on 14 spare cells of the 1.1 top, with its
@@ -104,7 +104,7 @@ grid to those of the 1.1 start.
 | power, with the slices | 274.33 mW | 274.35 mW |
 | IR drop | 0.96% (VSS), 0.75% (VDD) | 0.96% (VSS), 0.75% (VDD) |
 | DRC on the sampled windows / LVS | 0 / pass | 0 / pass |
-| testbench: twelve runs / lines / branches | 35.4 s / 99.5% / 98.9% | 24.9 s / 99.5% / 98.9% |
+| testbench: twelve runs / lines / branches | 35.4 s / 99.5% / 98.9% | 26.0 s / 99.5% / 98.9% |
 | mutants caught | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 (survivors 5 and 29, as at 1.1) |
 | hand-off timing check, worst port, view minus block | +10.2 ps (`rx_req_valid`, SS), fails | +0.8 ps (SS), +1.1 ps (FF), passes |
 | abstract (LEF) | | equal to 1.1 pin for pin |
@@ -149,7 +149,7 @@ each slice at its own run's figure.
 | clock insertion / skew, flat, SS | 377.4 / 34.0 ps | 414.1 / 77.7 ps |
 | clock insertion / skew, flat, FF | 248.5 / 21.1 ps | 267.6 / 44.2 ps |
 | port registers from their mean (sign-off, SS) | 16.8 ps | 30.4 ps (limit 41.7) |
-| SLVT share, both levels | 17.16% | 18.14% |
+| SLVT share, both levels | 17.16% | 18.13% |
 | IR drop | 1.43% (VSS), 1.12% (VDD) | 0.96% (VSS), 0.75% (VDD) |
 
 The top's placed cells and their kinds come from `checks/cell_growth.py`
@@ -214,8 +214,8 @@ Open:
   no output ([runs/slice_mutant_106.rst](runs/slice_mutant_106.rst)). No
   mutant of the draw falls in the new decode. Of 19 mutants of the decode
   written by hand outside the project, all fail the patched registers run.
-- The top bench's twelve runs take 24.9 s at 1.2 in sign-off (35.4 s at
-  1.1), against the 25 s aimed at, with no margin.
+- The top bench's twelve runs took 26.0 s in the release run of 1.2 and
+  24.9 s in e2 (35.4 s at 1.1), against the 25 s aimed at.
 - DRC at each level is the sign-off tool's sample of windows in a run (442
   of 2,208 at the top).
 - The ECO's patches are not yet folded into `rtl/` and `tb/`, so a
