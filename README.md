@@ -235,7 +235,7 @@ sign-off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: the installed tools, sign-off function checks of both levels and of the 1.2 sources (`signoff/vdtlb_top_eco.toml`), both flows with equivalence of the placed slice, early sign-off of both levels, the SRAM gate check on the built slice, and the project's floorplan, scan, reset and walk-order checks, each with its fault case; ends with `N passed, N failed` (CIRESULT) |
+| `bash .ci/run` | the test command: the installed tools, sign-off function checks of both levels and of the 1.2 sources (`signoff/vdtlb_top_eco.toml`), both flows with equivalence of the placed slice, early sign-off of both levels, the SRAM gate check on the built slice, and the project's floorplan, scan, reset and walk-order checks, each with its fault case; ends with `N passed, N failed` (20 passed, 0 failed in 39 minutes in a clean clone of commit 6e2386e with an empty HOME and `THREADS=4`, beside the release run; both function runs of the top take about 15 minutes each there) |
 | `make handoff` | the slice and the 1.1 top to GDS with the slice's LEF and Liberty views, the ECO (`make eco`), then the hand-off folders `build/handoff/vdtlb_slice/` and `build/handoff/vdtlb_top/` (GDS, LEF, SS/TT/FF Liberty, netlist, SPEF, func and shift SDC and the top's capture SDC, database and DEF; [flow/top/README.rst](flow/top/README.rst#hand-off-views)) |
 | `make handoff-check handoff-check-fault` | the hand-off LEF read into a fresh floorplan, and the top's Liberty timed in a wrapper against the top's own timing, each with a broken copy that must fail |
 | `make signoff` | `make handoff`, then a whole sign-off run with `--release` (nothing may be pending) of the slice and of the ECO's configuration, and the project's own checks (`make own-checks`, each verdict in `build/checks/verdicts.txt`), each with its fault cases; `THREADS` sets the layout's threads and `SIGNOFF_JOBS` the sign-off's. The release runs at `THREADS=8`, the count at which the 1.1 top was built and fingerprinted |
