@@ -16,7 +16,7 @@ include tests/formal/formal.mk
 
 # HAND-OFF VIEWS
 # The top reads the slice's views by path, so the slice is finished first. Release 1.2 is the ECO on
-# the 1.1 top, which make builds first as its start. The folders under build/handoff/ are made from the
+# the 1.1 top, which make builds first as its start, from the 1.1 RTL (tools/top.mk). The folders under build/handoff/ are made from the
 # finished slice and the ECO's top (tools/handoff.mk).
 handoff:
 	$(MAKE) slice-handoff
@@ -37,21 +37,27 @@ signoff: handoff
 signoff-slice:
 	signoff run signoff/vdtlb_slice.toml --release -j $(SIGNOFF_JOBS)
 
-signoff-top:
-	signoff run signoff/vdtlb_top.toml --release -j $(SIGNOFF_JOBS)
+# The 1.1 top is now only the ECO's start. Its configuration judges its synthesis, layout and timing
+# against the 1.1 RTL. The bench is 1.2's, which fails on the 1.1 RTL, so the function checks stay out.
+START_CHECKS := lock,design,logic,layout,decks,timing
 
-signoff-eco: eco-sources eco-synth
+signoff-top:
+	signoff run signoff/vdtlb_top.toml --only $(START_CHECKS) -j $(SIGNOFF_JOBS)
+
+signoff-eco: eco-synth
 	signoff run signoff/vdtlb_top_eco.toml --release -j $(SIGNOFF_JOBS)
 
 # OWN CHECKS
 # Each check runs as a make of its own, so a failure hides no other result. Every verdict goes to
 # build/checks/verdicts.txt, and the target fails if any check failed. The top's checks read the
-# released top and sources (RELEASE_TOP and CHECK_SOURCES in tools/checks.mk).
+# released top (RELEASE_TOP in tools/eco.mk) and the sources as they are.
 OWN_CHECKS := floorplan-check $(FLOORPLAN_FAULTS) xcheck xcheck-fault xcheck-netlist xcheck-netlist-fault \
 	order-check order-check-fault slice-equivalence flat-timing clock-tree slvt-share slvt-share-fault \
 	flat-timing-fault-no-spef flat-timing-fault clock-tree-fault scan-flush-slice scan-flush-top scan-flush-fault \
 	handoff-lef-check handoff-lef-check-fault handoff-timing-check handoff-timing-check-fault formal-mutant-106 \
-	sram-gate-check sram-gate-check-fault eco-fingerprint-check eco-fingerprint-fault eco-mode-paths eco-mode-paths-fault eco-lef-compare eco-lef-compare-fault eco-bench-fault
+	sram-gate-check sram-gate-check-fault eco-fingerprint-check eco-fingerprint-fault eco-mode-paths eco-mode-paths-fault \
+	eco-lef-compare eco-lef-compare-fault eco-bench-fault start-rtl-check start-rtl-check-fault release-digests \
+	release-digests-fault
 OWN_CHECK_SETTINGS := FLOORPLAN_TOP_DEF=$(RELEASE_TOP)/final.def XCHECK_NETLIST=$(RELEASE_TOP)/vdtlb_top.v \
 	XCHECK_PACKAGE=$(CHECK_SOURCES)/rtl/vdtlb_pkg.sv
 VERDICTS := $(CHECKS_BUILD)/verdicts.txt

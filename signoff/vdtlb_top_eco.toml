@@ -1,5 +1,5 @@
 include = ["signoff/vdtlb_top.limits.toml", "signoff/vdtlb_top_bumps.toml", "signoff/vdtlb_top_common.toml"]
-design = "eco/design.json"
+design = "design.json"
 patience = 4
 
 [files]

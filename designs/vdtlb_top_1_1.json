@@ -1,29 +1,29 @@
 {
   "top": "vdtlb_top",
   "files": [
-    "build/eco/rtl/vdtlb_pkg.sv",
-    "build/eco/rtl/vdtlb_sram_256x128.sv",
-    "build/eco/rtl/vdtlb_sram_64x256.sv",
-    "build/eco/rtl/vdtlb_clock_gate.sv",
-    "build/eco/rtl/vdtlb_slice_plru_pick.sv",
-    "build/eco/rtl/vdtlb_slice_plru_touch.sv",
-    "build/eco/rtl/vdtlb_slice_bank_state.sv",
-    "build/eco/rtl/vdtlb_slice_gb.sv",
-    "build/eco/rtl/vdtlb_slice_fill.sv",
-    "build/eco/rtl/vdtlb_slice_walk.sv",
-    "build/eco/rtl/vdtlb_slice.sv",
-    "build/eco/rtl/vdtlb_sync.sv",
-    "build/eco/rtl/vdtlb_reset_sync.sv",
-    "build/eco/rtl/vdtlb_request_buffer.sv",
-    "build/eco/rtl/vdtlb_dispatch.sv",
-    "build/eco/rtl/vdtlb_tag_delay.sv",
-    "build/eco/rtl/vdtlb_response_fifo.sv",
-    "build/eco/rtl/vdtlb_drain_check.sv",
-    "build/eco/rtl/vdtlb_fill_unit.sv",
-    "build/eco/rtl/vdtlb_inv_unit.sv",
-    "build/eco/rtl/vdtlb_ahb_slave.sv",
-    "build/eco/rtl/vdtlb_reg_file.sv",
-    "build/eco/rtl/vdtlb_top.sv"
+    "build/start/rtl/vdtlb_pkg.sv",
+    "build/start/rtl/vdtlb_sram_256x128.sv",
+    "build/start/rtl/vdtlb_sram_64x256.sv",
+    "build/start/rtl/vdtlb_clock_gate.sv",
+    "build/start/rtl/vdtlb_slice_plru_pick.sv",
+    "build/start/rtl/vdtlb_slice_plru_touch.sv",
+    "build/start/rtl/vdtlb_slice_bank_state.sv",
+    "build/start/rtl/vdtlb_slice_gb.sv",
+    "build/start/rtl/vdtlb_slice_fill.sv",
+    "build/start/rtl/vdtlb_slice_walk.sv",
+    "build/start/rtl/vdtlb_slice.sv",
+    "build/start/rtl/vdtlb_sync.sv",
+    "build/start/rtl/vdtlb_reset_sync.sv",
+    "build/start/rtl/vdtlb_request_buffer.sv",
+    "build/start/rtl/vdtlb_dispatch.sv",
+    "build/start/rtl/vdtlb_tag_delay.sv",
+    "build/start/rtl/vdtlb_response_fifo.sv",
+    "build/start/rtl/vdtlb_drain_check.sv",
+    "build/start/rtl/vdtlb_fill_unit.sv",
+    "build/start/rtl/vdtlb_inv_unit.sv",
+    "build/start/rtl/vdtlb_ahb_slave.sv",
+    "build/start/rtl/vdtlb_reg_file.sv",
+    "build/start/rtl/vdtlb_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -56,7 +56,7 @@
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeram7_64x256.sv",
       "tb/model/vdtlb_model_pkg.sv",
-      "build/eco/tb/top/vdtlb_top_tb.sv"
+      "tb/top/vdtlb_top_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -86,7 +86,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "tools/eco.mk",
+    "config": "tools/top.mk",
     "sdc": [
       "constraints/vdtlb_top_func.sdc"
     ]
