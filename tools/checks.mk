@@ -111,7 +111,7 @@ define xcheck_files
 printf '%s\n' $(1) $(sort $(wildcard tb/models/*.sv)) $(foreach cell,$(XCHECK_CELLS),-v $(cell)) $(XCHECK_TB)
 endef
 
-xcheck: $(ECO_SOURCES)
+xcheck:
 	@mkdir -p $(XCHECK_BUILD)
 	@$(call xcheck_files,$(XCHECK_RTL)) > $(XCHECK_BUILD)/files.f
 	@status=0; \
@@ -121,7 +121,7 @@ xcheck: $(ECO_SOURCES)
 	exit $$status
 
 # The patch drops the reset of one ready flop in a copy of the RTL, and the check must catch it.
-xcheck-fault: $(ECO_SOURCES)
+xcheck-fault:
 	@rm -rf $(XCHECK_FAULT_BUILD)
 	@mkdir -p $(XCHECK_FAULT_BUILD)
 	@cp -r $(CHECK_SOURCES)/rtl $(XCHECK_FAULT_BUILD)/rtl
@@ -324,7 +324,7 @@ python3 -c 'import json, sys; design = json.load(open("design.json")); \
 	printf '%s\n' $(foreach cell,$(ORDER_CELLS),-v $(cell)) $(ORDER_CHECKER)
 endef
 
-order-check: $(ECO_SOURCES)
+order-check:
 	@mkdir -p $(ORDER_BUILD)
 	@{ $(call order_files,$(CHECK_SOURCES)/rtl,$(CHECK_SOURCES)/tb); } > $(ORDER_BUILD)/files.f
 	@status=0; \
@@ -335,7 +335,7 @@ order-check: $(ECO_SOURCES)
 
 # The patch lets the invalidation unit send the walk start without waiting for the fills already
 # sent, and the checker's own assertion must catch it.
-order-check-fault: $(ECO_SOURCES)
+order-check-fault:
 	@rm -rf $(ORDER_FAULT_BUILD)
 	@mkdir -p $(ORDER_FAULT_BUILD)
 	@cp -r $(CHECK_SOURCES)/rtl $(ORDER_FAULT_BUILD)/rtl

@@ -1,47 +1,77 @@
 # RELEASE 1.2 ECO
-# The frozen 1.1 sources stay in rtl/ and tb/. The patches in eco/ are applied to a copy under
-# build/eco/, which the ECO's synthesis, its sign-off configuration and its checks read.
+# rtl/ and tb/ hold the 1.2 sources. The ECO's reference netlist is synthesized from rtl/, and its start is
+# the 1.1 top, which tools/top.mk builds from a copy of rtl/ with the 1.2 patch reversed.
 ECO_BUILD := build/eco
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_LOGS := $(ECO_BUILD)/logs
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(ECO_BUILD)/sources.done
-ECO_TOP_RTL := $(addprefix $(ECO_BUILD)/,$(TOP_RTL))
+ECO_TOP_RTL := $(TOP_RTL_NAMES)
 ECO_NETLIST := $(ECO_BUILD)/synth.v
 
-# The checks and hand-off views of the released design read the 1.2 sources (rtl/ and tb/ with the
-# patches of eco/) and the ECO's top.
-CHECK_SOURCES ?= $(ECO_BUILD)
+# The checks and hand-off views of the released design read the sources as they are and the ECO's top.
+CHECK_SOURCES ?= .
 RELEASE_TOP ?= $(ECO_BUILD)
 
-.PHONY: eco-sources eco-synth
+.PHONY: eco-synth
 
-eco-sources: $(ECO_SOURCES)
 eco-synth: $(ECO_NETLIST)
 
-$(ECO_STAMPS)/sources.sha: $(sort $(wildcard rtl/*.sv)) $(shell find tb -type f | sort) $(ECO_PATCHES) content-stamp-always
-	$(content_stamp)
-
-$(ECO_SOURCES): $(ECO_STAMPS)/sources.sha
-	@rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb
-	@mkdir -p $(ECO_BUILD)
-	@cp -r rtl tb $(ECO_BUILD)/
-	@for patch in $(ECO_PATCHES); do \
-		patch -s -p1 --no-backup-if-mismatch -d $(ECO_BUILD) < $$patch || \
-			{ echo "FAIL eco-sources: $$patch does not apply to rtl/ and tb/"; exit 1; }; \
-		echo "eco-sources: $$patch applied"; \
-	done
-	@touch $@
-
-# SYNTHESIS OF THE PATCHED RTL
+# SYNTHESIS OF THE 1.2 RTL
 # Sign-off proves the edited layout against this netlist. It is never placed.
-$(ECO_STAMPS)/synth.sha: $(ECO_SOURCES) $(ECO_TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SLICE_LEF) $(SLICE_LIB) content-stamp-always
+$(ECO_STAMPS)/synth.sha: $(ECO_TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SLICE_LEF) $(SLICE_LIB) content-stamp-always
 	$(content_stamp)
 
 $(ECO_NETLIST): $(ECO_STAMPS)/synth.sha
 	@mkdir -p $(ECO_LOGS)
 	SYNTH_EXTRA_LEFS=$(SLICE_LEF) SYNTH_EXTRA_LIBS=$(SLICE_LIB) SYNTH_SDC=constraints/vdtlb_top.sdc THREADS=$(THREADS) \
 		gatesyn tools/synth.tcl eco vdtlb_top $(ECO_TOP_RTL) > $(ECO_LOGS)/synth.log 2>&1
+
+# START SOURCES
+# The reversed copy must equal the 1.1 digests, and a copy that still holds the 1.2 slave must fail.
+START_FAULT := $(START_BUILD)/fault
+
+.PHONY: start-rtl-check start-rtl-check-fault
+
+start-rtl-check: $(START_SOURCES)
+	@python3 checks/digests.py --check $(START_RTL_DIGESTS) --root $(START_BUILD) --complete rtl
+
+start-rtl-check-fault: $(START_SOURCES)
+	@rm -rf $(START_FAULT)
+	@mkdir -p $(START_FAULT)
+	@cp -r $(START_BUILD)/rtl $(START_FAULT)/rtl
+	@python3 checks/digests.py --check $(START_RTL_DIGESTS) --root $(START_FAULT) --complete rtl | grep '^PASS' || \
+		{ echo "FAIL $@: the clean copy does not match, so the case proves nothing"; exit 1; }
+	@cp rtl/vdtlb_ahb_slave.sv $(START_FAULT)/rtl/vdtlb_ahb_slave.sv
+	@if python3 checks/digests.py --check $(START_RTL_DIGESTS) --root $(START_FAULT) --complete rtl \
+		> $(START_FAULT)/check.log 2>&1; then echo "FAIL $@: the check passed the 1.2 slave"; exit 1; fi
+	@grep 'rtl/vdtlb_ahb_slave.sv differs' $(START_FAULT)/check.log || \
+		{ echo "FAIL $@: the changed file was not named"; exit 1; }
+	@echo "PASS $@"
+
+# RELEASE DIGESTS
+# A clean release run at THREADS=8 must give the slice's, the start's and the ECO's final DEFs of the
+# reference release run byte for byte.
+RELEASE_DIGESTS := eco/release_1_2.sha256
+RELEASE_DEFS := build/slice/final.def $(TOP_BUILD)/final.def $(ECO_BUILD)/final.def
+RELEASE_FAULT := build/checks/faults/release_digests
+
+.PHONY: release-digests release-digests-fault
+
+release-digests:
+	@python3 checks/digests.py --check $(RELEASE_DIGESTS) --root .
+
+release-digests-fault:
+	@rm -rf $(RELEASE_FAULT)
+	@for def in $(RELEASE_DEFS); do mkdir -p $(RELEASE_FAULT)/$$(dirname $$def); ln -s $(abspath .)/$$def $(RELEASE_FAULT)/$$def; done
+	@python3 checks/digests.py --check $(RELEASE_DIGESTS) --root $(RELEASE_FAULT) | grep '^PASS' || \
+		{ echo "FAIL $@: the clean build does not match, so the case proves nothing"; exit 1; }
+	@rm $(RELEASE_FAULT)/$(ECO_BUILD)/final.def
+	@python3 tests/cases/break_def.py --move-cell spare_18_nand2_1=0.054 --out $(RELEASE_FAULT)/$(ECO_BUILD)/final.def \
+		$(ECO_BUILD)/final.def
+	@if python3 checks/digests.py --check $(RELEASE_DIGESTS) --root $(RELEASE_FAULT) > $(RELEASE_FAULT)/check.log 2>&1; then \
+		echo "FAIL $@: the check passed an ECO with one cell moved"; exit 1; fi
+	@grep '$(ECO_BUILD)/final.def differs' $(RELEASE_FAULT)/check.log || \
+		{ echo "FAIL $@: the changed DEF was not named"; exit 1; }
+	@echo "PASS $@"
 
 # METAL-ONLY EDIT OF THE 1.1 TOP
 # The start is the 1.1 top that tools/top.mk builds, with the 1.1 settings alone. No ECO margin or
@@ -174,10 +204,10 @@ endef
 
 .PHONY: eco-bench-fault
 
-eco-bench-fault: $(ECO_SOURCES)
+eco-bench-fault: $(START_SOURCES)
 	@mkdir -p $(ECO_FAULTS)/bench
-	@{ $(call eco_bench_files,$(CHECK_SOURCES)/rtl); } > $(ECO_FAULTS)/bench/patched.f
-	@{ $(call eco_bench_files,rtl); } > $(ECO_FAULTS)/bench/frozen.f
+	@{ $(call eco_bench_files,rtl); } > $(ECO_FAULTS)/bench/patched.f
+	@{ $(call eco_bench_files,$(START_BUILD)/rtl); } > $(ECO_FAULTS)/bench/frozen.f
 	@$(POPPY_SIM) -f $(ECO_FAULTS)/bench/patched.f $(ECO_BENCH_RUN) > $(ECO_FAULTS)/bench/patched.log 2>&1 || \
 		{ grep -E 'ERROR|BENCH' $(ECO_FAULTS)/bench/patched.log | head -n 5; \
 		echo "FAIL $@: the 1.2 testbench fails on the 1.2 RTL, so the case proves nothing"; exit 1; }

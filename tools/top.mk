@@ -1,7 +1,9 @@
 TOP_BUILD := build/top
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_LOGS := $(TOP_BUILD)/logs
-TOP_RTL := $(filter-out rtl/vdtlb_slice.sv rtl/vdtlb_slice_%.sv rtl/vdtlb_sram_%.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_RTL_NAMES := $(filter-out rtl/vdtlb_slice.sv rtl/vdtlb_slice_%.sv rtl/vdtlb_sram_%.sv,$(sort $(wildcard rtl/*.sv)))
+START_BUILD := build/start
+TOP_RTL := $(addprefix $(START_BUILD)/,$(TOP_RTL_NAMES))
 TOP_SDC := constraints/vdtlb_top.sdc constraints/vdtlb_top_func.sdc constraints/vdtlb_top_shift.sdc constraints/vdtlb_top_capture.sdc
 TOP_NETLIST := $(TOP_BUILD)/synth.v
 TOP_LIBRARIES := flow/top/libraries.tcl flow/top/checks.tcl tools/layout_hooks.tcl
@@ -49,6 +51,27 @@ endef
 .PHONY: content-stamp-always
 content-stamp-always:
 endif
+
+# SOURCES OF THE 1.1 TOP
+# This flow builds the 1.1 top, the start of the release 1.2 ECO. Its synthesis reads a copy of rtl/ with
+# the 1.2 patch reversed, and the copy must equal the committed digests of the 1.1 RTL files.
+START_PATCH := eco/ahb_error_response.patch
+START_RTL_DIGESTS := eco/rtl_1_1.sha256
+START_SOURCES := $(START_BUILD)/sources.done
+
+$(START_BUILD)/stamps/sources.sha: $(sort $(wildcard rtl/*.sv)) $(START_PATCH) $(START_RTL_DIGESTS) checks/digests.py \
+		content-stamp-always
+	$(content_stamp)
+
+$(START_SOURCES): $(START_BUILD)/stamps/sources.sha
+	@rm -rf $(START_BUILD)/rtl
+	@cp -r rtl $(START_BUILD)/
+	@patch -R -s -p1 --no-backup-if-mismatch -d $(START_BUILD) < $(START_PATCH) || \
+		{ echo "FAIL start-sources: $(START_PATCH) does not reverse on rtl/"; exit 1; }
+	@python3 checks/digests.py --check $(START_RTL_DIGESTS) --root $(START_BUILD) --complete rtl
+	@touch $@
+
+$(TOP_RTL): $(START_SOURCES) ;
 
 $(TOP_STAMPS)/synth.sha: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SLICE_LEF) $(SLICE_LIB) content-stamp-always
 	$(content_stamp)
