@@ -14,7 +14,7 @@
 source [file join [file dirname [info script]] handoff_common.tcl]
 
 set out_dir [handoff_setting HANDOFF_OUT build/checks/handoff/timing]
-set corners [handoff_setting HANDOFF_CORNERS {ss ff}]
+set corners [handoff_setting HANDOFF_CORNERS {ss tt ff}]
 set tolerance [handoff_setting HANDOFF_TOLERANCE 5.0]
 set port_tolerance [handoff_setting HANDOFF_PORT_TOLERANCE 10.0]
 set failures 0

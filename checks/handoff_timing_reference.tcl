@@ -32,6 +32,8 @@ read_lef $slice_lef
 handoff_read_corner_libraries $lib_dir $corner
 read_liberty $slice_view
 read_db $folder/vdtlb_top.odb
+# The kit has one set of extraction rules, so the one SPEF serves every corner, as in the flow and
+# sign-off.
 read_spef $folder/vdtlb_top.spef
 read_sdc $sdc
 source $platform/setRC.tcl

@@ -80,3 +80,16 @@ The two bench cases that the models asked for are now written
   9,291 synthesized cells against 9,264. The outline, the ports and the
   slice are unchanged, and the layout change is the metal-only ECO of
   ``flow/eco/``.
+
+- After release 1.2 the two patches were applied to ``rtl/`` and ``tb/`` with
+  ``git apply``, in a commit of their own (cb7e1e5). The reason is review
+  findings DR-22 and DR-24: a full-layer respin that built ``rtl/`` as it
+  stood would drop the 1.2 function, and a bench change would stop the
+  testbench patch from applying. ``rtl/vdtlb_ahb_slave.sv`` is the only RTL
+  file that changed. Release 1.2 still builds from the same commit, since
+  the ECO's start is synthesized from a copy of ``rtl/`` with the RTL patch
+  reversed (``build/start/rtl``), which must equal the digests of the 1.1
+  RTL files in ``eco/rtl_1_1.sha256`` (``make start-rtl-check``). A
+  synthesis from such a copy gave a netlist equal byte for byte to that of
+  the release 1.2 run. The patches stay in ``eco/`` as the record of the
+  change.
