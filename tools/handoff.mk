@@ -127,10 +127,11 @@ $(HANDOFF_TOP)/MANIFEST.sha256: $(HANDOFF_STAMPS)/top_files.sha
 # CHECKS OF THE HAND-OFF VIEWS
 # Each reads the views as a user would and fails on a bad one. The abstract check reads each level's LEF
 # into a fresh floorplan around a wrapper, against the final DEF and netlist. The timing check times
-# the top's final database (laypnr) and a wrapper around the top's Liberty view (sta) at SS and FF in
-# the func mode, and compares their port slacks. They read build/handoff/ as it is and build nothing.
+# the top's final database (laypnr) and a wrapper around the top's Liberty view (sta) at every corner
+# that has a view (SS, TT and FF) in the func mode, and compares their port slacks. They read
+# build/handoff/ as it is and build nothing.
 HANDOFF_CHECKS := build/checks/handoff
-HANDOFF_CHECK_CORNERS := ss ff
+HANDOFF_CHECK_CORNERS := $(HANDOFF_CORNERS)
 HANDOFF_CHECK_MODE := func
 HANDOFF_LEF_CHECK := openroad -exit -no_init -threads $(HANDOFF_THREADS) checks/handoff_lef_check.tcl
 HANDOFF_REFERENCE := laypnr -threads $(HANDOFF_THREADS) -exit checks/handoff_timing_reference.tcl
@@ -176,7 +177,7 @@ handoff-timing-check:
 
 # FAULTS
 # A copy of the top's LEF without one pin must fail the abstract check, and a copy of the top's views
-# with one clock-to-output arc made faster must fail the timing check.
+# with one clock-to-output arc made faster must fail the timing check at every corner.
 handoff-lef-check-fault:
 	@mkdir -p $(HANDOFF_CHECKS)/faults
 	@python3 tests/cases/break_lef.py $(HANDOFF_TOP)/vdtlb_top.lef --pin '$(HANDOFF_FAULT_PIN)' --remove \
@@ -205,6 +206,8 @@ handoff-timing-check-fault:
 	@if HANDOFF_OUT=$(HANDOFF_FAULT_TIMING) HANDOFF_CORNERS="$(HANDOFF_CHECK_CORNERS)" tclsh checks/handoff_timing_compare.tcl \
 		> $(HANDOFF_FAULT_TIMING)/compare.log 2>&1; then echo "FAIL $@: the check passed a scaled arc"; exit 1; fi
 	@grep '^FAIL' $(HANDOFF_FAULT_TIMING)/compare.log
-	@grep -q "^FAIL  .* no optimistic port: .*$(HANDOFF_FAULT_ARC_PIN) setup" $(HANDOFF_FAULT_TIMING)/compare.log || \
-		{ echo "FAIL $@: the scaled arc of $(HANDOFF_FAULT_ARC_PIN) was not found"; exit 1; }
+	@for corner in $(HANDOFF_CHECK_CORNERS); do \
+		grep -q "^FAIL  $$corner no optimistic port: .*$(HANDOFF_FAULT_ARC_PIN) setup" $(HANDOFF_FAULT_TIMING)/compare.log || \
+			{ echo "FAIL $@: the scaled arc of $(HANDOFF_FAULT_ARC_PIN) was not found at $$corner"; exit 1; }; \
+	done
 	@echo "PASS $@"
