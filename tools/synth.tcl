@@ -58,10 +58,16 @@ flow_source $platform/setRC.tcl
 # CELL CHOICE
 # Only flops with a scan twin are allowed (DFFHQNx1 to x3 become SDFHx1 to x3 after the floorplan).
 # DFFHQx4 and the low-phase and set/reset flops have none.
-set_dont_use {
+set dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4_* DFFL* DFFASR* SDF* DHL* DLL*
 }
+# SYNTH_DONT_USE adds cells that one level must not take, such as the full adder at the top, whose
+# CON to SN arc the view writer leaves out. Unset, it changes no netlist.
+if {[info exists env(SYNTH_DONT_USE)] && $env(SYNTH_DONT_USE) ne ""} {
+    lappend dont_use {*}$env(SYNTH_DONT_USE)
+}
+set_dont_use $dont_use
 
 # SLVT is held under 32% of cells by making each SLVT twin count as larger, so it is taken only where
 # RVT and LVT cannot make the path. The count is checked after mapping.
