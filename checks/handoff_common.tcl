@@ -88,3 +88,19 @@ proc handoff_read_corner_libraries {lib_dir corner} {
         }
     }
 }
+
+# {direction slack_max slack_min slack_max_rise slack_max_fall slack_min_rise slack_min_fall} of every port
+# other than a clock, by name. The rise and fall slacks are those of the data edge at the port.
+proc handoff_port_slacks {} {
+    set found {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {[llength [get_clocks -quiet $name]]} continue
+        set entry [list [get_property $port direction]]
+        foreach property {slack_max slack_min slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+            lappend entry [get_property $port $property]
+        }
+        dict set found $name $entry
+    }
+    return $found
+}

@@ -1,9 +1,10 @@
 # HAND-OFF TIMING CHECK, MODEL SIDE
 # Times a wrapper that holds vdtlb_top as one cell of its Liberty view (HANDOFF_LIB), with every wrapper
 # port wired to the same port of the block, under the wrapper constraints that the reference side wrote
-# for the corner. The view already holds the top's on-chip variation, so the block cell is derated 1.0
-# and the constraints' derate applies to the wrapper alone; the slacks with the block derated a second
-# time are written beside them. Writes HANDOFF_OUT/model_CORNER.tsv. Runs in sta.
+# for the corner. The constraints' derate applies to the block cell as to the wrapper, which is how the
+# view's slacks match the block's own; the slacks with the block cell at 1.0 are written beside them,
+# over both data edges and on each edge. Writes HANDOFF_OUT/model_CORNER.tsv.
+# Runs in sta.
 source [file join [file dirname [info script]] handoff_common.tcl]
 
 set corner [string toupper [handoff_setting HANDOFF_CORNER]]
@@ -46,25 +47,19 @@ proc derate_block {early late} {
     set_timing_derate -late -cell_delay $late [get_cells u_top]
 }
 
-proc port_slacks {} {
-    set found {}
-    foreach port [get_ports *] {
-        set name [get_full_name $port]
-        if {[llength [get_clocks -quiet $name]]} continue
-        dict set found $name [list [get_property $port direction] [get_property $port slack_max] [get_property $port slack_min]]
-    }
-    return $found
-}
-set derated [port_slacks]
+set derated [handoff_port_slacks]
 derate_block 1.0 1.0
-set underated [port_slacks]
+set underated [handoff_port_slacks]
 
 set table [open $out_dir/model_[string tolower $corner].tsv w]
-puts $table "port\tdirection\tsetup\thold\tsetup_block_underated\thold_block_underated"
+puts $table [join {port direction setup hold setup_block_underated hold_block_underated setup_rise setup_fall hold_rise
+    hold_fall setup_rise_block_underated setup_fall_block_underated hold_rise_block_underated
+    hold_fall_block_underated} \t]
 dict for {name entry} $derated {
-    lassign $entry direction setup hold
-    lassign [dict get $underated $name] - setup_plain hold_plain
-    puts $table "$name\t$direction\t$setup\t$hold\t$setup_plain\t$hold_plain"
+    lassign $entry direction setup hold setup_rise setup_fall hold_rise hold_fall
+    set plain [lrange [dict get $underated $name] 1 end]
+    puts $table [join [list $name $direction $setup $hold {*}[lrange $plain 0 1] $setup_rise $setup_fall $hold_rise \
+        $hold_fall {*}[lrange $plain 2 end]] \t]
 }
 close $table
 puts "model: $corner: [dict size $derated] ports timed through [file tail $view]"

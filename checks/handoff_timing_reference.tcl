@@ -2,8 +2,9 @@
 # The top's own timing on its final database, one corner a session (HANDOFF_CORNER), with the hand-off
 # SDC of HANDOFF_MODE and the extraction, and the slices timed by their view of the corner, as the top
 # flow times them. Writes, into HANDOFF_OUT:
-# - reference_CORNER.tsv: the worst setup and hold slack at every port other than a clock, with clock
-#   reconvergence credit as sign-off takes it, and without it;
+# - reference_CORNER.tsv: the worst setup and hold slack at every port other than a clock, over both
+#   data edges and on each edge (rise, fall), with clock reconvergence credit as sign-off takes it, and
+#   without it;
 # - wrapper_CORNER.sdc: the same constraints for a wrapper that holds the block as one cell. A port budget
 #   that counts from a register inside (-reference_pin) counts from the clock edge there, moved by the
 #   arrival of that register at this corner: late for input -max and output -min, early for input -min
@@ -39,27 +40,20 @@ read_sdc $sdc
 source $platform/setRC.tcl
 
 # PORT SLACKS
-proc port_slacks {} {
-    set found {}
-    foreach port [get_ports *] {
-        set name [get_full_name $port]
-        if {[llength [get_clocks -quiet $name]]} continue
-        set direction [get_property $port direction]
-        dict set found $name [list $direction [get_property $port slack_max] [get_property $port slack_min]]
-    }
-    return $found
-}
-set with_credit [port_slacks]
+set with_credit [handoff_port_slacks]
 set ::sta_crpr_enabled 0
-set without_credit [port_slacks]
+set without_credit [handoff_port_slacks]
 set ::sta_crpr_enabled 1
 
 set table [open $out_dir/reference_[string tolower $corner].tsv w]
-puts $table "port\tdirection\tsetup_signoff\thold_signoff\tsetup\thold"
+puts $table [join {port direction setup_signoff hold_signoff setup hold setup_rise setup_fall hold_rise hold_fall
+    setup_rise_signoff setup_fall_signoff hold_rise_signoff hold_fall_signoff} \t]
 dict for {name entry} $with_credit {
-    lassign $entry direction setup hold
-    lassign [dict get $without_credit $name] - plain_setup plain_hold
-    puts $table "$name\t$direction\t$setup\t$hold\t$plain_setup\t$plain_hold"
+    lassign $entry direction setup hold setup_rise setup_fall hold_rise hold_fall
+    lassign [dict get $without_credit $name] - plain_setup plain_hold plain_setup_rise plain_setup_fall \
+        plain_hold_rise plain_hold_fall
+    puts $table [join [list $name $direction $setup $hold $plain_setup $plain_hold $plain_setup_rise $plain_setup_fall \
+        $plain_hold_rise $plain_hold_fall $setup_rise $setup_fall $hold_rise $hold_fall] \t]
 }
 close $table
 

@@ -234,7 +234,8 @@ Findings beside the cause
   fa1's view as written it passed, while the view read the rising edge of
   ``rx_req_valid`` 16.1 ps better than the block (35.1 against 19.0 ps). The
   falling edge was the worse one on both sides. The view step's own measure
-  works on each edge.
+  works on each edge. The check has since been changed to compare each
+  edge of each port (Own checks, section Hand-off timing views).
 - The flow's stages read the constraints before the extraction, so the port
   budgets count from a register chosen without the wires of the clock tree.
   Sign-off and the hand-off constraints choose it on the extracted tree. In
