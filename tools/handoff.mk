@@ -139,8 +139,11 @@ HANDOFF_MODEL := sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit check
 HANDOFF_FAULT_PIN ?= rx_req_va[3]
 HANDOFF_FAULT_ARC_PIN ?= rx_rsp_valid
 HANDOFF_FAULT_FACTOR ?= 0.8
+HANDOFF_FAULT_EDGE_PIN ?= rx_req_valid
+HANDOFF_FAULT_EDGE_OFFSET ?= -15
 
-.PHONY: handoff-lef-check handoff-timing-check handoff-lef-check-fault handoff-timing-check-fault
+.PHONY: handoff-lef-check handoff-timing-check handoff-lef-check-fault handoff-timing-check-fault \
+	handoff-timing-check-edge-fault
 
 handoff-check: handoff-lef-check handoff-timing-check
 handoff-check-fault: handoff-lef-check-fault handoff-timing-check-fault
@@ -177,7 +180,9 @@ handoff-timing-check:
 
 # FAULTS
 # A copy of the top's LEF without one pin must fail the abstract check, and a copy of the top's views
-# with one clock-to-output arc made faster must fail the timing check at every corner.
+# with one clock-to-output arc made faster must fail the timing check at every corner. So must a copy
+# whose rising-edge setup table of one input alone reads better, where the port's worse edge is the
+# falling one in the view (handoff-timing-check-edge-fault, run first by handoff-timing-check-fault).
 handoff-lef-check-fault:
 	@mkdir -p $(HANDOFF_CHECKS)/faults
 	@python3 tests/cases/break_lef.py $(HANDOFF_TOP)/vdtlb_top.lef --pin '$(HANDOFF_FAULT_PIN)' --remove \
@@ -195,8 +200,30 @@ handoff-lef-check-fault:
 	@echo "PASS $@"
 
 HANDOFF_FAULT_TIMING := $(HANDOFF_CHECKS)/faults/timing
+HANDOFF_FAULT_EDGE_TIMING := $(HANDOFF_CHECKS)/faults/timing_edge
 
-handoff-timing-check-fault:
+# Only the per-edge item may fail, and at every corner, while the port's worse edge stays within the rule.
+handoff-timing-check-edge-fault:
+	@mkdir -p $(HANDOFF_FAULT_EDGE_TIMING)
+	@for corner in $(HANDOFF_CHECK_CORNERS); do \
+		python3 tests/cases/shift_liberty_edge.py $(HANDOFF_TOP)/vdtlb_top_$$corner.lib --pin '$(HANDOFF_FAULT_EDGE_PIN)' \
+			--type setup_rising --edge rise --offset $(HANDOFF_FAULT_EDGE_OFFSET) \
+			--out $(HANDOFF_FAULT_EDGE_TIMING)/vdtlb_top_$$corner.lib || exit 1; \
+	done
+	$(call handoff_timing,$(HANDOFF_FAULT_EDGE_TIMING),HANDOFF_LIB=$(HANDOFF_FAULT_EDGE_TIMING)/vdtlb_top_$$corner.lib)
+	@if HANDOFF_OUT=$(HANDOFF_FAULT_EDGE_TIMING) HANDOFF_CORNERS="$(HANDOFF_CHECK_CORNERS)" tclsh checks/handoff_timing_compare.tcl \
+		> $(HANDOFF_FAULT_EDGE_TIMING)/compare.log 2>&1; then echo "FAIL $@: the check passed a shifted edge"; exit 1; fi
+	@grep '^FAIL' $(HANDOFF_FAULT_EDGE_TIMING)/compare.log
+	@for corner in $(HANDOFF_CHECK_CORNERS); do \
+		grep -q "^FAIL  $$corner no optimistic port: .*(0 of [0-9]* on the worse edge of each port): {$(HANDOFF_FAULT_EDGE_PIN) setup rise +[0-9.]* ps}$$" \
+			$(HANDOFF_FAULT_EDGE_TIMING)/compare.log || \
+			{ echo "FAIL $@: the rising edge of $(HANDOFF_FAULT_EDGE_PIN) alone was not found at $$corner"; exit 1; }; \
+	done
+	@test $$(grep -c '^FAIL' $(HANDOFF_FAULT_EDGE_TIMING)/compare.log) -eq $(words $(HANDOFF_CHECK_CORNERS)) || \
+		{ echo "FAIL $@: items other than the per-edge one failed"; exit 1; }
+	@echo "PASS $@"
+
+handoff-timing-check-fault: handoff-timing-check-edge-fault
 	@mkdir -p $(HANDOFF_FAULT_TIMING)
 	@for corner in $(HANDOFF_CHECK_CORNERS); do \
 		python3 tests/cases/scale_liberty_arc.py $(HANDOFF_TOP)/vdtlb_top_$$corner.lib --pin '$(HANDOFF_FAULT_ARC_PIN)' \
