@@ -19,3 +19,13 @@ proc wiring_faults {} {
 proc repair_reach {args} {
     set_opt_config -close_reachable 1 -area_per_period 20 {*}$args
 }
+
+# Repair for the limits that sign-off checks only, with no buffers for the edges of nets over the slices.
+proc skip_noise_cures {} {
+    set_signoff_parts -noise_cures 0
+}
+
+proc build_clock_trees {buffers root max_skew max_slew {ndr {}}} {
+    set rule [expr {$ndr eq {} ? {} : [list -apply_ndr $ndr]}]
+    clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $max_skew -max_slew $max_slew {*}$rule
+}
