@@ -59,6 +59,9 @@
       "tb/top/vdtlb_top_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "VDTLB_SRAM_CLOCK_CHECK"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -35,6 +35,9 @@
       "tb/slice/vdtlb_slice_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "VDTLB_SRAM_CLOCK_CHECK"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
