@@ -426,3 +426,29 @@ sram-gate-check-fault:
 			{ echo "FAIL sram-gate-check-fault: $$fault failed, but not on the first lookup after idle"; exit 1; }; \
 	done
 	@echo "PASS sram-gate-check-fault"
+
+# SRAM CLOCK CHECK OF THE MODELS
+# With the functional benches' define, an SRAM edge with its chip enable low, or while the bench holds
+# the slice at rest, must fail the run, and an enabled edge or one in scan shift must not. Without the
+# define, as the scan flushes and four-state checks compile the models, no edge fails.
+SRAM_CLOCK_BUILD := $(CHECKS_BUILD)/sram_clock
+SRAM_CLOCK_FILES := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv tests/cases/sram_clock_without_enable.sv
+SRAM_CLOCK_RUN := $(POPPY_SIM) $(SRAM_CLOCK_FILES) --top sram_clock_without_enable
+
+.PHONY: sram-clock-check-fault
+
+sram-clock-check-fault:
+	@mkdir -p $(SRAM_CLOCK_BUILD)
+	@for fault in none shift narrow wide rest; do \
+		case $$fault in none|shift) expected=passed;; *) expected=failed;; esac; \
+		if $(SRAM_CLOCK_RUN) -DVDTLB_SRAM_CLOCK_CHECK +fault=$$fault > $(SRAM_CLOCK_BUILD)/$$fault.log 2>&1; then \
+			verdict=passed; else verdict=failed; fi; \
+		echo "$$fault with the check: $$verdict"; \
+		[ $$verdict = $$expected ] || { echo "FAIL $@: $$fault $$verdict, expected $$expected"; exit 1; }; \
+		if [ $$expected = failed ]; then grep -q 'SRAM CLOCK:' $(SRAM_CLOCK_BUILD)/$$fault.log || \
+			{ echo "FAIL $@: $$fault failed without an SRAM CLOCK line"; exit 1; }; fi; \
+	done
+	@if ! $(SRAM_CLOCK_RUN) +fault=narrow > $(SRAM_CLOCK_BUILD)/narrow_undefined.log 2>&1; then \
+		echo "FAIL $@: without the define the narrow case failed"; exit 1; fi
+	@echo "narrow without the check: passed"
+	@echo "PASS $@"
