@@ -410,11 +410,11 @@ library and serve every corner.
   no extra pin, that every wrapper net connects, and the supplies and
   obstructions.
 - The timing check times the top's final database with its SPEF, the slice
-  views and the func constraints at SS and FF, and writes the worst setup
-  and hold slack of every port. It times a wrapper around the top's view
-  under the same budgets moved onto the clock edge, and compares the two.
-  The worst figures must agree within 5 ps, and no port may read more than
-  10 ps better in the view.
+  views and the func constraints at SS, TT and FF, and writes the setup and
+  hold slack of every port on each data edge. It times a wrapper around the
+  top's view under the same budgets moved onto the clock edge, and compares
+  the two. The worst figures must agree within 5 ps, and no port edge may
+  read more than 10 ps better in the view.
 
 ``make handoff-check-fault`` shows each check failing on a broken copy. An
 abstract without ``rx_req_va[3]`` must fail "pins present", one with that
@@ -431,7 +431,10 @@ step now times every port with and without those arcs and adds the
 difference to the setup or hold tables of the inputs that they reach
 (``rx_req_valid`` and ``tx_req_valid``, by up to 13.6 ps at SS), so
 ``rx_req_valid`` reads 74.6 ps in the view against 74.5 ps in the block.
-No output is reached through such an arc. The views are
+No output is reached through such an arc. Since the release the check
+also compares the TT view and each data edge of each port. On the 1.2
+views every port edge agrees within -1.7 to +1.1 ps at SS, TT and FF. The
+views are
 functional: they are written with ``scan_en`` and ``test_mode`` held at 0,
 so shift mode is not in them. ``scan_en``, ``test_mode``, ``rst_core_n`` and ``scan_in`` cannot be timed
 alike by any model, and the check lists them apart.
