@@ -57,7 +57,7 @@ OWN_CHECKS := floorplan-check $(FLOORPLAN_FAULTS) xcheck xcheck-fault xcheck-net
 	handoff-lef-check handoff-lef-check-fault handoff-timing-check handoff-timing-check-fault formal-mutant-106 formal-mutant-98 \
 	sram-gate-check sram-gate-check-fault eco-fingerprint-check eco-fingerprint-fault eco-mode-paths eco-mode-paths-fault \
 	eco-lef-compare eco-lef-compare-fault eco-bench-fault start-rtl-check start-rtl-check-fault release-digests \
-	release-digests-fault sram-clock-check-fault
+	release-digests-fault sram-clock-check-fault bench-budget bench-budget-fault bench-messages bench-messages-fault
 OWN_CHECK_SETTINGS := FLOORPLAN_TOP_DEF=$(RELEASE_TOP)/final.def XCHECK_NETLIST=$(RELEASE_TOP)/vdtlb_top.v \
 	XCHECK_PACKAGE=$(CHECK_SOURCES)/rtl/vdtlb_pkg.sv
 VERDICTS := $(CHECKS_BUILD)/verdicts.txt

@@ -10,7 +10,8 @@ run as::
 
 Seed 1 is the sign-off's own draw. Its "before" figures are those of the
 release run of 1.2 (s18). For seeds 2 and 3, "before" is the 1.2 testbench
-run from a clean export of commit d14d59a. "After" is the testbench with the
+run from a clean export of the fold (commit cb7e1e5, first committed as
+d14d59a with the same rtl/ and tb/). "After" is the testbench with the
 SRAM clock check in the SRAM models and the cases below. The slice RTL is
 the same in every run.
 

@@ -118,3 +118,50 @@ rather than a bench setting:
   that the clock check and the handshake tests use.
 
 None of them was made here.
+
+Release 1.3 bench
+-----------------
+
+Each run now ends with ``FIGURE cycles N``, the number of rising
+``clk_core`` edges from time 0 to the end of its test. The sign-off takes
+the workload run's line as ``bench_cycles``. In every run it is one more
+than the sign-off's own ``SIGNOFF clock clk_core`` count, because the bench
+also counts the edge at which it stops. ``checks/bench_budget.py`` adds up
+the lines of the twelve run logs in a sign-off bench folder and fails above
+290,000 core cycles, or when a run's log or count is missing or cannot be
+read.
+
+The cases added for the release 1.3 lock all come at the end of ``pages``,
+after its bank sweep, so every other run is cycle for cycle as at 1.2. The
+table is from ``signoff run signoff/vdtlb_top.toml --only bench -j 1 --out
+build/so_bench``, which passed all twelve runs. Two other sign-off runs
+were using the machine at the time, so its seconds (Verilator's walltime)
+are high, and the tool noted 41 s in all against its 40 s guide. The 1.2
+column is the release run of 1.2 (e3), its ``SIGNOFF clock clk_core`` count
+plus one.
+
+================================= ========= ========= =======
+run                               cycles    cycles    seconds
+                                  1.2 (e3)  1.3       1.3
+================================= ========= ========= =======
+workload, seed 1                  10,288    10,288    1.35
+race, seed 2                      30,726    30,726    4.53
+hold, seed 3                      39,079    39,079    6.59
+pages, seed 4                     51,195    76,141    13.37
+registers, seed 5                 11,447    11,447    1.39
+reset_handshake, seed 6           38,962    38,962    4.93
+reset_core, seed 7                9,642     9,642     1.79
+reset_fab, seed 8                 3,992     3,992     0.74
+reset_both, seed 9                7,371     7,371     1.39
+random, seed 10                   9,504     9,504     1.60
+random, seed 11                   9,644     9,644     1.56
+reset_core, seed 12               9,638     9,638     1.73
+total                             231,488   256,434   40.97
+================================= ========= ========= =======
+
+Of the 24,946 cycles added to ``pages``, the refill of every 2 MB set
+after a walk takes 8,045, the set counts 13,510, the range walks beside
+the victim bank about 2,900 and the lookups right before a probe about 500
+(the record Top bench mutants gives what each case is for). That leaves 33,566
+cycles of the budget. At e3's rate of 26.0 s for 231,488 cycles the twelve
+runs would take about 29 s on an idle machine, which was not measured.

@@ -1,0 +1,194 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import re
+import subprocess
+import sys
+
+BENCHES = ("tb/top/vdtlb_top_tb.sv", "tb/slice/vdtlb_slice_tb.sv")
+DATA = pathlib.Path(__file__).with_name("bench_messages_1_2.txt")
+
+# Calls whose message argument reports a failure, by the position of that argument.
+FAILURE_CALLS = {"fail": 0, "require": 1, "$error": 0, "$fatal": 0}
+# A $display reports a failure when its text holds one of these.
+FAILURE_WORDS = ("BENCH FAIL", "ERROR")
+# Text that an output comparison adds to a failure message.
+DIFFERENCE = re.compile(r"\bexpected\b.*\bactual\b")
+
+CALL = re.compile(r"(\$?[A-Za-z_]\w*)\s*\(")
+STRING = re.compile(r'"((?:[^"\\\n]|\\.)*)"')
+
+
+class SourceError(Exception):
+    pass
+
+
+def strip_comments(text):
+    out = []
+    index = 0
+    while index < len(text):
+        if text.startswith("//", index):
+            end = text.find("\n", index)
+            index = len(text) if end < 0 else end
+        elif text.startswith("/*", index):
+            end = text.find("*/", index + 2)
+            if end < 0:
+                raise SourceError("unterminated block comment")
+            out.append("\n" * text.count("\n", index, end + 2))
+            index = end + 2
+        elif text[index] == '"':
+            match = STRING.match(text, index)
+            if not match:
+                raise SourceError(f"unterminated string on line {text.count(chr(10), 0, index) + 1}")
+            out.append(match.group(0))
+            index = match.end()
+        else:
+            out.append(text[index])
+            index += 1
+    return "".join(out)
+
+
+# Splits the argument list that starts after an opening parenthesis, and
+# returns the arguments and the index after the closing one.
+def arguments_at(text, index):
+    depth = 0
+    start = index
+    parts = []
+    while index < len(text):
+        character = text[index]
+        if character == '"':
+            index = STRING.match(text, index).end()
+            continue
+        if character in "({[":
+            depth += 1
+        elif character in ")}]":
+            if depth == 0:
+                parts.append(text[start:index].strip())
+                return parts, index + 1
+            depth -= 1
+        elif character == "," and depth == 0:
+            parts.append(text[start:index].strip())
+            start = index + 1
+        index += 1
+    raise SourceError("unbalanced parentheses")
+
+
+# The text of a message expression: a string, a concatenation of strings, or
+# the format of a $sformatf. Anything else names a variable and has none.
+def message_text(expression):
+    expression = expression.strip()
+    if expression.startswith("$sformatf"):
+        opening = expression.find("(")
+        inner, _ = arguments_at(expression, opening + 1)
+        return message_text(inner[0]) if inner else None
+    if expression.startswith("{") and expression.endswith("}"):
+        pieces, _ = arguments_at(expression, 1)
+        texts = [message_text(piece) for piece in pieces]
+        return "".join(texts) if texts and all(text is not None for text in texts) else None
+    match = STRING.fullmatch(expression)
+    return match.group(1) if match else None
+
+
+def messages(text):
+    text = strip_comments(text)
+    strings = [(match.start(), match.end()) for match in STRING.finditer(text)]
+    found = []
+    for call in CALL.finditer(text):
+        name = call.group(1)
+        if any(start <= call.start() < end for start, end in strings):
+            continue
+        if name not in FAILURE_CALLS and name not in ("$display", "$sformatf"):
+            continue
+        arguments, _ = arguments_at(text, call.end())
+        if name == "$sformatf":
+            message = message_text(arguments[0]) if arguments else None
+            if message is not None and DIFFERENCE.search(message):
+                found.append(message)
+            continue
+        if name == "$display":
+            message = message_text(arguments[0]) if arguments else None
+            if message is not None and any(word in message for word in FAILURE_WORDS):
+                found.append(message)
+            continue
+        position = FAILURE_CALLS[name]
+        if name == "$fatal" and arguments and re.fullmatch(r"\d+", arguments[0]):
+            position = 1
+        if position < len(arguments):
+            message = message_text(arguments[position])
+            if message is not None:
+                found.append(message)
+    return found
+
+
+def read_data(path):
+    listed = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line or line.startswith("#"):
+            continue
+        bench, separator, message = line.partition("\t")
+        if not separator or bench not in BENCHES:
+            raise SourceError(f"{path.name} line {number} is not 'BENCH<tab>MESSAGE'")
+        listed.append((bench, message))
+    if not listed:
+        raise SourceError(f"{path.name} lists no message")
+    return listed
+
+
+def write(commit, path):
+    lines = [
+        f"# Generated by checks/bench_messages.py --write {commit}: the failure messages of the release 1.2",
+        f"# testbenches as they stand in commit {commit}. Do not edit; regenerate instead.",
+        "# bench<tab>message",
+    ]
+    count = 0
+    for bench in BENCHES:
+        source = subprocess.run(["git", "show", f"{commit}:{bench}"], capture_output=True, text=True)
+        if source.returncode != 0:
+            raise SourceError(f"git show {commit}:{bench}: {source.stderr.strip()}")
+        unique = list(dict.fromkeys(messages(source.stdout)))
+        if not unique:
+            raise SourceError(f"no failure message found in {bench} at {commit}")
+        lines += [f"{bench}\t{message}" for message in unique]
+        count += len(unique)
+        print(f"{bench}: {len(unique)} messages")
+    path.write_text("\n".join(lines) + "\n")
+    print(f"wrote {count} messages to {path}")
+
+
+def check(tree, path):
+    listed = read_data(path)
+    present = {}
+    for bench in BENCHES:
+        source = tree / bench
+        if not source.is_file():
+            raise SourceError(f"no bench {source}")
+        present[bench] = set(messages(source.read_text()))
+    missing = [(bench, message) for bench, message in listed if message not in present[bench]]
+    for bench, message in missing:
+        print(f"FAIL  bench messages: {bench} no longer reports \"{message}\"")
+    if missing:
+        print(f"FAIL  bench messages: {len(missing)} of {len(listed)} release 1.2 messages missing")
+        return 1
+    print(f"PASS  bench messages: all {len(listed)} release 1.2 messages are present in {tree}")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Lists the failure messages of the release 1.2 testbenches, or "
+                                                 "checks that the current testbenches still hold them.")
+    parser.add_argument("--write", metavar="COMMIT", help="regenerate the list from this commit")
+    parser.add_argument("--tree", default=".", help="checkout whose tb/ is checked")
+    parser.add_argument("--data", default=str(DATA))
+    arguments = parser.parse_args()
+    try:
+        if arguments.write:
+            write(arguments.write, pathlib.Path(arguments.data))
+            return 0
+        return check(pathlib.Path(arguments.tree), pathlib.Path(arguments.data))
+    except (OSError, SourceError) as error:
+        print(f"FAIL  bench messages: {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
