@@ -452,3 +452,48 @@ sram-clock-check-fault:
 		echo "FAIL $@: without the define the narrow case failed"; exit 1; fi
 	@echo "narrow without the check: passed"
 	@echo "PASS $@"
+
+# TOP BENCH BUDGET AND MESSAGES
+# The twelve runs of the top bench may take 290,000 core cycles in all. The check reads the bench folder
+# of the ECO's sign-off run, which make signoff runs ahead of the own checks.
+BENCH_FOLDER ?= build/signoff/vdtlb_top_eco/bench
+BENCH_FAULTS := $(CHECKS_BUILD)/bench_faults
+
+.PHONY: bench-budget bench-budget-fault bench-messages bench-messages-fault
+
+bench-budget:
+	@python3 checks/bench_budget.py $(BENCH_FOLDER)
+
+bench-budget-fault:
+	@rm -rf $(BENCH_FAULTS)/missing $(BENCH_FAULTS)/over
+	@mkdir -p $(BENCH_FAULTS)
+	@python3 checks/bench_budget.py $(BENCH_FOLDER) | grep '^PASS  bench budget' || \
+		{ echo "FAIL $@: the clean bench does not pass, so the case proves nothing"; exit 1; }
+	@python3 tests/cases/break_bench_logs.py $(BENCH_FOLDER) --run test=hold,seed=3 --drop --out $(BENCH_FAULTS)/missing
+	@if python3 checks/bench_budget.py $(BENCH_FAULTS)/missing > $(BENCH_FAULTS)/missing.log 2>&1; then \
+		echo "FAIL $@: the check passed a run without its cycle count"; exit 1; fi
+	@grep 'test=hold,seed=3: no FIGURE cycles line' $(BENCH_FAULTS)/missing.log || \
+		{ echo "FAIL $@: the missing count was not named"; exit 1; }
+	@python3 tests/cases/break_bench_logs.py $(BENCH_FOLDER) --run test=pages,seed=4 --total 290001 --out $(BENCH_FAULTS)/over
+	@if python3 checks/bench_budget.py $(BENCH_FAULTS)/over > $(BENCH_FAULTS)/over.log 2>&1; then \
+		echo "FAIL $@: the check passed a total over the budget"; exit 1; fi
+	@grep 'over the budget of 290,000' $(BENCH_FAULTS)/over.log || \
+		{ echo "FAIL $@: the excess was not named"; exit 1; }
+	@echo "PASS $@"
+
+# Every failure message of the release 1.2 benches must still be in tb/ (checks/bench_messages_1_2.txt).
+bench-messages:
+	@python3 checks/bench_messages.py
+
+bench-messages-fault:
+	@rm -rf $(BENCH_FAULTS)/messages
+	@mkdir -p $(BENCH_FAULTS)/messages
+	@cp -r tb $(BENCH_FAULTS)/messages/
+	@python3 checks/bench_messages.py | grep '^PASS' || \
+		{ echo "FAIL $@: the current benches do not pass, so the case proves nothing"; exit 1; }
+	@sed -i '/still running after %0d core cycles/d' $(BENCH_FAULTS)/messages/tb/top/vdtlb_top_tb.sv
+	@if python3 checks/bench_messages.py --tree $(BENCH_FAULTS)/messages > $(BENCH_FAULTS)/messages.log 2>&1; then \
+		echo "FAIL $@: the check passed a bench without its watchdog message"; exit 1; fi
+	@grep 'no longer reports "watchdog: test' $(BENCH_FAULTS)/messages.log || \
+		{ echo "FAIL $@: the removed message was not named"; exit 1; }
+	@echo "PASS $@"
