@@ -12,11 +12,9 @@ module sram_clock_without_enable;
   logic [255:0] wd = '0;
   logic [127:0] rd_narrow;
   logic [255:0] rd_wide;
-  logic         scan_en = 1'b0;
   string        fault;                          // narrow, wide, rest, shift or none
 
-  vdtlb_slice u_slice (
-    .scan_en    (scan_en),
+  sram_pair u_srams (
     .clk_narrow (clk_narrow),
     .clk_wide   (clk_wide),
     .ce_narrow  (ce_narrow),
@@ -59,9 +57,13 @@ module sram_clock_without_enable;
     we = 1'b1;
     wd = '0;
     pulse(fault == "narrow", fault == "wide");
-    scan_en = 1'b1;
+`ifdef VDTLB_SRAM_CLOCK_CHECK
+    vdtlb_sram_clock_pkg::scan_shift = 1'b1;
+`endif
     pulse(fault == "shift", fault == "shift");
-    scan_en = 1'b0;
+`ifdef VDTLB_SRAM_CLOCK_CHECK
+    vdtlb_sram_clock_pkg::scan_shift = 1'b0;
+`endif
     we = 1'b0;
     ce_narrow = 1'b1;
     ce_wide = 1'b1;
@@ -84,9 +86,8 @@ module sram_clock_without_enable;
 
 endmodule
 
-// Stands in for the slice around the two SRAM models, whose check reads the slice's scan_en.
-module vdtlb_slice (
-  input  logic         scan_en,
+// The two SRAM models side by side.
+module sram_pair (
   input  logic         clk_narrow,
   input  logic         clk_wide,
   input  logic         ce_narrow,
