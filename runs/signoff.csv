@@ -29,6 +29,7 @@ vdtlb_top,setup_slack_ns,0.025362
 vdtlb_top,synth_cells,9264
 vdtlb_top,timed_endpoints,28807
 vdtlb_top,wire_length_um,520545
+vdtlb_top_eco,bench_cycles,10288
 vdtlb_top_eco,bench_latency_cycles,7
 vdtlb_top_eco,bench_peak_per_kcycle,2000
 vdtlb_top_eco,bench_sustained_per_kcycle,1861
