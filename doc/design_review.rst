@@ -9,6 +9,11 @@ DR-18. Each finding below has been
 fixed in the specification, or narrowed where the row says so. The plan of
 release 1.2, a change of function in metal only, was reviewed the same way
 with the requirements and the released design, and gave DR-19 to DR-23.
+The plan that folds the 1.2 patches into the sources, strengthens both
+benches and looks for the causes that release 1.3 will fix was reviewed in
+the same way and gave DR-24 to DR-28. With it the fix of DR-22 changed: the
+patches are now applied to ``rtl/`` and ``tb/``, the bench lock is lifted
+while ``tb/`` changes, and ``tb/`` as it lands is locked for release 1.3.
 
 Tests are named as they are run. Slice bench cases run as ``tb/slice
 +test=NAME`` and top bench cases as ``+test=NAME``. Model runs are the
@@ -294,3 +299,65 @@ Findings
        views replaced.
      - ``+test=registers`` of the patched testbench, over every word class
        in both directions
+   * - DR-24
+     - high
+     - The 1.1 start is built from a copy with both patches reversed. Once
+       the bench job edits ``tb/top/vdtlb_top_tb.sv`` or ``tb/slice/``, the
+       bench patch no longer reverses, or leaves the new tests in, so the
+       copy is no longer 1.1 and ``make signoff`` stops before the ECO.
+     - Only the RTL patch is reversed, since the start's synthesis reads
+       ``rtl/`` alone, and the copy is checked against committed digests of
+       the 1.1 RTL files. The 1.1 top's configuration becomes the start's
+       only. Once 1.3 changes ``rtl/``, 1.2 builds from the last commit
+       before it.
+     - ``make start-rtl-check`` and ``start-rtl-check-fault``; the
+       clean-checkout release run after the fold
+   * - DR-25
+     - high
+     - "The same release 1.2" has no reference. No digest of the 1.2
+       release run's DEFs is committed, and the 1.1 fingerprint covers the
+       start's components but not its wiring, so a start rebuilt at another
+       thread count passes the fingerprint and ``[frozen]``.
+     - A clean-checkout ``make signoff THREADS=8 SIGNOFF_JOBS=8`` of the
+       head before the fold gives the digests of the slice's, the start's
+       and the ECO's final DEFs, which are committed. The same run after
+       the fold must give the same digests.
+     - ``make release-digests`` and ``release-digests-fault``; both
+       clean-checkout runs
+   * - DR-26
+     - high
+     - A bench check for slice mutant 9 (a clock gate's test enable stuck
+       at 1) can only sit in the SRAM model, as "a clock edge with the chip
+       enable low is an error". The scan flushes and the four-state checks
+       compile the same models with ``scan_en`` high, where every gate is
+       open, so they fail, and the release run with them.
+     - The model's check is enabled by a define that only the functional
+       benches set.
+     - Scan flushes, both four-state checks, and the SRAM gate check and
+       its fault cases, in the release run after the fold
+   * - DR-27
+     - medium
+     - A 25 s bound on the top's twelve runs is within noise (24.9 s in e2,
+       26.0 s in e3 for the same bench), and every way left to meet it
+       drops something. After the fold the top's configuration and the
+       ECO's read the same sources, and CI repeats a 15-minute function
+       run.
+     - The budget is the twelve runs' total core cycles, at most 290,000,
+       with seconds kept for information. No test is dropped: the seed-1
+       draw still catches every mutant that it caught, the 1.2 bench's
+       fault cases still fail, and every check message of the 1.2 bench is
+       still present. CI runs the top's function checks once, in the ECO's
+       configuration.
+     - ``make bench-budget`` and ``bench-messages`` with their fault cases;
+       the seed-1 mutant run; CI's run time
+   * - DR-28
+     - medium
+     - Trials judged at placement or clock-tree synthesis can't give the
+       figures that the respin needs. The flat skew is measured on routed,
+       extracted netlists (a spine leaf's estimated wire differs from the
+       routed one by about 35 ps), the hand-off timing check reads final
+       views, and hold and port buffers are added after routing.
+     - Trials for the skew, the full adder arc and the top's cell count
+       are routed and extracted in their own build folders, and a figure
+       from placement or the clock tree is marked as an estimate.
+     - Each cause record in ``runs/`` names its trial run and stage

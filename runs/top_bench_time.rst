@@ -131,37 +131,51 @@ the lines of the twelve run logs in a sign-off bench folder and fails above
 290,000 core cycles, or when a run's log or count is missing or cannot be
 read.
 
-The cases added for the release 1.3 lock all come at the end of ``pages``,
-after its bank sweep, so every other run is cycle for cycle as at 1.2. The
-table is from ``signoff run signoff/vdtlb_top.toml --only bench -j 1 --out
-build/so_bench``, which passed all twelve runs. Two other sign-off runs
-were using the machine at the time, so its seconds (Verilator's walltime)
-are high, and the tool noted 41 s in all against its 40 s guide. The 1.2
-column is the release run of 1.2 (e3), its ``SIGNOFF clock clk_core`` count
-plus one.
+The first four cases added for the release 1.3 lock come at the end of
+``pages``, after its bank sweep. Two more followed: the pseudo-LRU sweep at
+the end of ``pages`` and the misaligned word accesses at the end of
+``registers`` (the record Top bench mutants gives what each case is for).
+Every other run is cycle for cycle as at 1.2. The "1.3, four cases" column
+is from ``signoff run signoff/vdtlb_top.toml --only bench -j 1 --out
+build/so_bench``, which passed all twelve runs. The "1.3" column is from
+``signoff run signoff/vdtlb_top_eco.toml --only design,bench,coverage -j 2
+--out build/so_dbc1``, which also passed all twelve runs, with its seconds
+(Verilator's walltime) as ``checks/bench_budget.py build/so_dbc1/bench``
+printed them, 32.4 s in all (``rtl_simulation_s``). Other runs shared
+the machine in both, so the seconds are high. In the four-case run the
+tool noted 41 s against its 40 s guide. The 1.2 column is the release run of 1.2 (e3), its ``SIGNOFF clock
+clk_core`` count plus one.
 
-================================= ========= ========= =======
-run                               cycles    cycles    seconds
-                                  1.2 (e3)  1.3       1.3
-================================= ========= ========= =======
-workload, seed 1                  10,288    10,288    1.35
-race, seed 2                      30,726    30,726    4.53
-hold, seed 3                      39,079    39,079    6.59
-pages, seed 4                     51,195    76,141    13.37
-registers, seed 5                 11,447    11,447    1.39
-reset_handshake, seed 6           38,962    38,962    4.93
-reset_core, seed 7                9,642     9,642     1.79
-reset_fab, seed 8                 3,992     3,992     0.74
-reset_both, seed 9                7,371     7,371     1.39
-random, seed 10                   9,504     9,504     1.60
-random, seed 11                   9,644     9,644     1.56
-reset_core, seed 12               9,638     9,638     1.73
-total                             231,488   256,434   40.97
-================================= ========= ========= =======
+================================= ========= ========= ========= =======
+run                               cycles    cycles    cycles    seconds
+                                  1.2 (e3)  1.3, four 1.3       1.3
+                                            cases
+================================= ========= ========= ========= =======
+workload, seed 1                  10,288    10,288    10,288    1.50
+race, seed 2                      30,726    30,726    30,726    3.43
+hold, seed 3                      39,079    39,079    39,079    4.60
+pages, seed 4                     51,195    76,141    96,278    12.11
+registers, seed 5                 11,447    11,447    12,108    1.26
+reset_handshake, seed 6           38,962    38,962    38,962    4.18
+reset_core, seed 7                9,642     9,642     9,642     1.04
+reset_fab, seed 8                 3,992     3,992     3,992     0.43
+reset_both, seed 9                7,371     7,371     7,371     0.76
+random, seed 10                   9,504     9,504     9,504     1.00
+random, seed 11                   9,644     9,644     9,644     1.02
+reset_core, seed 12               9,638     9,638     9,638     1.03
+total                             231,488   256,434   277,232   32.36
+================================= ========= ========= ========= =======
 
-Of the 24,946 cycles added to ``pages``, the refill of every 2 MB set
-after a walk takes 8,045, the set counts 13,510, the range walks beside
-the victim bank about 2,900 and the lookups right before a probe about 500
-(the record Top bench mutants gives what each case is for). That leaves 33,566
-cycles of the budget. At e3's rate of 26.0 s for 231,488 cycles the twelve
-runs would take about 29 s on an idle machine, which was not measured.
+Of the 45,083 cycles added to ``pages``, the refill of every 2 MB set
+after a walk takes 8,045, the set counts 13,510, the pseudo-LRU sweep
+20,139, the range walks beside the victim bank about 2,900 and the lookups
+right before a probe about 500. The misaligned word accesses and their
+register check add 661 cycles to ``registers``. ``checks/bench_budget.py``
+gives 277,232 of the 290,000 cycles, which leaves 12,768. At e3's rate of
+26.0 s for 231,488 cycles the twelve runs would take about 31 s on an idle
+machine, which was not measured.
+
+The watchdog of ``pages`` stays at 100,000 cycles, so the run now ends
+3,722 cycles below it, instead of about twice its length as for the other
+runs. A further case in ``pages`` would need a higher limit there, or a
+run with more room, such as ``hold`` or ``reset_handshake``.

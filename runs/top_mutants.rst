@@ -10,6 +10,12 @@ changed. Every new case comes after the bank sweep, so each earlier phase
 of ``pages`` sees the same stimulus as before and every other run is
 unchanged.
 
+For the release 1.3 bench lock, the seed 3 draw still failed the bar, so
+we added two more cases: a pseudo-LRU sweep of every 4 KB set at the end
+of ``pages`` and misaligned word accesses at the end of ``registers``.
+Again nothing was dropped or changed, and every earlier phase of both runs
+sees the same stimulus.
+
 All draws are ``signoff run signoff/vdtlb_top.toml --only mutants -j 2``
 (``-j 1`` for seed 3 before) on the 1.2 sources, with the seed and the run
 folder under ``build/`` below. The "before" draws ran on
@@ -19,31 +25,44 @@ committed as d14d59a), that is, with the 1.2 bench.
 Tallies
 -------
 
-==== ================== ============= ============= ===========================================
-seed run folder         all (of 30)   control       survivors
-                                      (of 20)
-==== ================== ============= ============= ===========================================
-1    e3 (release 1.2)   28            20            5, 29
-1    ``so_mut1``        30            20            none
-2    ``so_mut2_base``   26            16            3, 22, 23, 24, 92, 95, 98, 104
-2    ``so_mut2``        27            16            3, 22, 24, 92, 95, 98, 104
-3    ``so_mut3_base``   21            14            2, 3, 8, 13, 15, 19, 25, 26, 30, 95, 96,
-                                                    98, 102, 105, 107
-3    ``mut3_pages``     22            14            as before, less 25
-==== ================== ============= ============= ===========================================
+"Default" is the sign-off's own draw, which every release run makes, and
+the seeds are the draws of ``--seed N``. ``--seed 1`` draws other mutants
+than the default. The benches are the 1.2 bench (the fold, commit
+cb7e1e5), the bench of commit c33bb24 (the first four cases below and the
+SRAM clock check) and the bench of commit 4cdc737 (all six cases), which is
+the one that lands.
 
-The seed 3 draw at 1.2 fails the tool's bar of 85% (21 of 30), and the final
-bench still fails it (22 of 30). ``mut3_pages`` is not a draw. There was no
-time left for a whole seed 3 draw on the final bench, so we built the seed 3
-draw's mutated netlist with the final bench and ran ``+test=pages`` alone
-on each of its 15 survivors, with the tool's command line (logs in
-``build/mut3_pages``). ``pages`` is the
-only run that changed, and its earlier phases are as they were, so a mutant
-that the 1.2 bench caught is still caught.
+======== ========== ================== ======== ======== =================================================
+draw     bench      run                all      control  survivors
+                                       (of 30)  (of 20)
+======== ========== ================== ======== ======== =================================================
+default  1.2        e3 (release 1.2)   28       20       5, 29
+default  c33bb24    ``so_mut1``        30       20       none
+default  c33bb24    release clone      30       20       none (acceptance run of c33bb24)
+seed 2   1.2        ``so_mut2_base``   26       16       3, 22, 23, 24, 92, 95, 98, 104
+seed 2   c33bb24    ``so_mut2_final``  27       16       3, 22, 24; 92, 95, 98, 104
+seed 3   1.2        ``so_mut3_base``   21       14       2, 3, 8, 13, 15, 19, 25, 26, 30; 95, 96, 98,
+                                                         102, 105, 107
+seed 3   c33bb24    ``so_mut3_final``  22       14       2, 3, 8, 13, 15, 19, 26, 30; 95, 96, 98, 102,
+                                                         105, 107
+seed 3   4cdc737    ``so_mut3``        26       15       3, 19, 26, 30; 95, 98, 102, 105, 107
+seed 1   4cdc737    ``so_mut1``        24       15       3, 14, 15, 18, 19, 26; 91, 92, 93, 97, 103
+======== ========== ================== ======== ======== =================================================
 
-The seed 1 draw at the ECO's configuration read ``build/eco/rtl``. The
-same draw on ``signoff/vdtlb_top.toml`` reads ``rtl/`` and gives the same
-50 mutants with the same numbers and changes. In the seed 2 draw, mutants
+The bars are 26 of 30 over all modules and 14 of 20 in control logic.
+The seed 3 draw failed the first bar on the 1.2 bench and on the bench of
+c33bb24, and passes it on the landed bench. The ``--seed 1`` draw fails it
+on the landed bench (24 of 30); it was run once, at the end, and its
+survivors were not analysed. The default draw of the landed bench is the
+one of the acceptance run (runs/sources_1_2.rst). The seed 2 draw was not
+repeated on the bench of 4cdc737, whose new cases come after every earlier
+phase of their runs. In the seed 3 draw of 4cdc737 mutant 22 was set aside
+by the tool's rule and redrawn, and in the ``--seed 1`` draw mutant 107 was
+proved equivalent and redrawn.
+
+The default draw at the ECO's configuration read ``build/eco/rtl`` at
+release 1.2. The same draw on the folded sources reads ``rtl/`` and gives
+the same 50 mutants with the same numbers and changes. In the seed 2 draw, mutants
 11, 12 and 17 were set aside by the tool's rule for RAM pins and 13 was
 proved equivalent, and each was redrawn.
 
@@ -91,6 +110,38 @@ predicting every response.
   140 of slice 0's 4 KB bank as 142, which holds one page, so the second
   page of set 140 is not valid.
 
+Two cases were added for the release 1.3 lock, each after the last phase
+of its run.
+
+- **Pseudo-LRU victim of every 4 KB set** (``pages``, mutants 2, 13, 15
+  and 30 and control mutant 96 of seed 3). The case continues from the
+  pages that the set counts leave, with no reset. Every 4 KB set of every
+  slice is brought to a full set for its function: a set that holds two
+  pages takes two more under a full mask, and a set that holds one takes
+  one page of a function whose mask allows ways 0 and 1. Two lookups then
+  set the tree of each set. Full sets take ways 2 then 1, 0 then 3, 3 then
+  0 or 1 then 2, and two-way sets 1 then 0 or 0 then 1, chosen by the set
+  index plus the slice number. One fill per set then evicts the pseudo-LRU
+  victim. The four 4 KB sets that share a victim set evict in index order,
+  and the lower two evict once more, so each victim set takes six moves and
+  keeps only the last two. Every page that was in a set before its
+  eviction is then looked up, and the slice models predict each response.
+  The case also checks in the models that exactly one of these pages per
+  set is gone, so that a wrong victim leaves a page that should be gone or
+  loses one that should be held. Slices 0 to 3 and 4 to 7 take turns, so
+  the lookups of one half overlap the fills of the other. The case takes
+  20,139 cycles for 6,144 fills and 10,240 lookups.
+- **Misaligned word accesses** (``registers``, mutant 8 of seed 3). The
+  interface specification (section AHB-Lite port) serves only word
+  accesses to word-aligned addresses, and a refused access ends with the
+  two-cycle ERROR response and changes nothing. For each of ``haddr[1:0]``
+  1, 2 and 3 the case writes the inverse of a way mask word and reads it
+  back, writes 2 to CTRL (which would clear the counters) and reads
+  STATUS, all at the misaligned address. Each access must end with ERROR
+  after the two wait states of a refused access, and a register check
+  follows. The AHB-Lite protocol itself does not allow such a transfer, so
+  this checks the specification's rule for a master that breaks it.
+
 Survivors left
 --------------
 
@@ -131,21 +182,22 @@ finish in its time.
   alone would be short, but it would test nothing that the draw did not
   already name.
 
-Seed 3 survivors, by kind:
+Seed 3 survivors, by kind. On the landed bench 2, 8, 13, 15 and 96 are
+caught by the two last cases, and 3, 19, 26, 30, 95, 98, 102, 105 and 107
+are left:
 
 - **4 KB pseudo-LRU state** (2, 13, 15, 26, 30 and 96). Each breaks the
-  tree of one 4 KB set or the touch or pick logic of one slice. As with 24
-  and 104, a wrong victim moves to the victim bank and still answers, and
-  none was caught.
+  tree of one 4 KB set or the touch or pick logic of one slice. The sweep
+  catches 2, 13, 15 and 96. It does not catch 30, because set 47 of slice
+  6 gets the touch order 0 then 3 and the mutant shows only with 1 then 2,
+  nor 26, which needs a second eviction after a fill.
 - **Walk clear of a 1 GB fill in the fill unit** (3). Bit 1 of the 1 GB
   page mask is taken as part of the page in the fill unit's descriptor
   check. A 1 GB fill that arrives during a range invalidation of 0 or 1 bit
   that covers it, with ``va`` bit 1 unlike the descriptor's, would then be
   sent instead of dropped. No run sends that fill.
 - **Misaligned word access** (8). A word access with ``haddr[1:0]`` not 0 is
-  taken as aligned. The interface specification serves only word-aligned
-  word accesses, but no run makes such an access, and AHB-Lite does not
-  allow it.
+  taken as aligned. The new case of ``registers`` catches it.
 - **Clock of one 1 GB entry inverted** (19). Entry 14 of slice 2 takes its
   clock from the falling edge. No run was traced to see whether it changes
   a response.
@@ -166,15 +218,22 @@ Seed 3 survivors, by kind:
 What was not done
 -----------------
 
-- The seed 3 draw ended after the bench was frozen for the final draws, so
-  its survivors got no new test, and no whole seed 3 draw ran on the final
-  bench.
-- The cases that would catch most of what is left are a pseudo-LRU sweep of
-  every 4 KB set with its victim set overflowing (2, 13, 15, 24, 26, 30, 96
-  and 104), range walks on victim pages that differ from the walk's VA in
-  one bit each, as the range edges do for the other banks (3 of seed 2), a
-  misaligned word access (8 of seed 3), a 1 GB fill against a narrow range
-  invalidation (3 of seed 3), and a 4 KB eviction timed inside a walk (95 of
-  seed 3).
-- The SRAM models' clock check, which a define of the functional benches
-  enables, was not yet in ``tb/models`` and was not run with this bench.
+- The survivors of the ``--seed 1`` draw (3, 14, 15, 18, 19 and 26, and
+  control 91, 92, 93, 97 and 103) were not analysed, and that draw fails
+  the bar of 26 of 30. Release 1.3 locks this bench, so they stand as
+  findings for it.
+- The check of the sweep that exactly one page per set is gone was not
+  seen to fail by itself: the mutants that the sweep catches fail on the
+  slice models' responses first.
+- The seed 2 draw was not repeated on the landed bench.
+- The cases that would catch most of what is left: range walks on victim
+  pages that differ from the walk's VA in one bit each, as the range edges
+  do for the other banks (3 of seed 2), a 1 GB fill against a narrow range
+  invalidation (3 of seed 3), a 4 KB eviction timed inside a walk (95 of
+  seed 3), touch orders that cover every pair in every set (30 of seed 3)
+  and a second eviction after a fill (26 of seed 3).
+- Under the bench's simulator the text of an existing check's failure
+  (``exact_check``) prints its location as a number, so a failure is
+  counted but hard to read. It is on the list of 1.2 messages and was left
+  as it is.
+- ``pages`` now ends 3,722 cycles inside its watchdog of 100,000 cycles.
