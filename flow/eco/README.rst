@@ -3,11 +3,12 @@ Release 1.2 ECO
 
 Release 1.2 changes one rule of the AHB-Lite front end in metal only: a write
 to a read-only or unmapped word and a read of an unmapped word end with ERROR.
-The base layers of the 1.1 top stay as they are. The RTL and the testbench of
-1.1 stay in ``rtl/`` and ``tb/``, and the 1.2 changes are patches in ``eco/``
-that make applies to a copy in ``build/eco/``. The patched RTL is synthesized
-there too, as the reference that sign-off proves the edited layout against,
-and is never placed.
+The base layers of the 1.1 top stay as they are. The 1.2 changes are the
+patches in ``eco/``, which have since been applied to ``rtl/`` and ``tb/``.
+The 1.1 top is synthesized from a copy of ``rtl/`` with the RTL patch
+reversed (``build/start/rtl``), and ``rtl/`` itself is synthesized into
+``build/eco/`` as the reference that sign-off proves the edited layout
+against, and is never placed.
 
 Stages
 ------
