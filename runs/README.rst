@@ -33,6 +33,9 @@ s16a  whole sign-off     SRAM gates   +14.2    0      +8.4      n/a        0    
 s16   whole sign-off     SRAM gates   +16.4    0      +9.5      n/a        0     3,794 um2    release_1_1.rst
 s17   release run        SRAM gates   +16.4    0      +9.5      n/a        0     3,794 um2    release_1_1.rst
 s18   release run        SRAM gates   +16.4    0      +9.5      n/a        0     3,794 um2    release_1_2.rst
+s19   release run        SRAM gates   +16.4    0      +9.5      n/a        0     3,794 um2    sources_1_2.rst
+s20   release run        SRAM gates   +16.4    0      +9.5      n/a        0     3,794 um2    sources_1_2.rst
+s21   release run        SRAM gates   +16.4    0      +9.5      n/a        0     3,794 um2    sources_1_2.rst
 ===== ================== ============ ======== ====== ========= ========== ===== ============ ===============================
 
 "s.e." is the RTL with the fill and walk pin registers on a plain enable
@@ -75,6 +78,9 @@ r23   release run        routed (s17)     +26.7    0          +16.6    n/a      
 e1    ECO, partial       routed (s17)     +26.7    0          +16.6    n/a             0      3,061 um2            eco_1_2.rst
 e2    ECO, whole         routed (s17)     +26.7    0          +16.6    n/a             0      3,061 um2            eco_1_2.rst
 e3    release run        routed (s18)     +26.7    0          +16.6    n/a             0      3,061 um2            release_1_2.rst
+e4    release run        routed (s19)     +26.7    0          +16.6    n/a             0      3,061 um2            sources_1_2.rst
+e5    release, record    routed (s20)     +26.7    0          +16.6    n/a             0      3,061 um2            sources_1_2.rst
+e6    release run        routed (s21)     +26.7    0          +16.6    n/a             0      3,061 um2            sources_1_2.rst
 ===== ================== ================ ======== ========== ======== =============== ====== ==================== =====================
 
 The top's WNS at placement (t1 to t3) is the worst slice crossing against its
@@ -171,3 +177,45 @@ and timing checks, before the testbench patch. e2 is the first whole run,
 recorded, and s18 and e3 the release run of commit dbd20b5, in which the
 1.1 top was rebuilt, matched its fingerprint and was edited again. The 1.1
 top of that run was not signed off on its own.
+
+s19 and e4 are the reference run of the sources and bench work after
+release 1.2: ``make signoff THREADS=8 SIGNOFF_JOBS=8`` in a clean checkout
+of commit 7fc91dd, before the 1.2 patches were applied to ``rtl/`` and
+``tb/``. Its final DEFs equal those of s18 and e3 byte for byte, and their
+digests are in ``eco/release_1_2.sha256``. s20 and e5 are the same run of
+commit c33bb24, after the fold: s20 passed, and e5 failed only its record
+check, on the new ``bench_cycles`` figure that ``runs/signoff.csv`` did not
+hold yet. s21 and e6 are the acceptance run of commit 4cdc737.
+
+Trials for release 1.3
+----------------------
+
+These trials look for the causes that the 1.3 respin will fix. They run
+from scripts under ``flow/trials/`` in build folders of their own, start
+from the release 1.2 databases, and leave the released flow unchanged. Each
+was routed and extracted unless the table says otherwise. Slack is the
+layout tool's own after the ECO round (ps, setup at SS, hold at FF), except
+where the record gives sign-off figures.
+
+======= ======= ======================================================== ================ ======= ====== ========== ============================
+trial   level   change                                                   stage            WNS     hold   overflow   record
+======= ======= ======================================================== ================ ======= ====== ========== ============================
+fa1     top     1.2 RTL, release settings                                ECO round        +1.8    +16.1  n/a        cause_full_adder_arc.rst
+fa2     top     1.2 RTL, FAx1 barred in synthesis                        ECO round        +13.9   +16.9  n/a        cause_full_adder_arc.rst
+base    top     released scripts on the 1.1 placement                    ECO round        +16.9   +17.1  166 edges  cause_clock_skew.rst
+e1      top     edge repair off, input buffers at their pins             ECO round        +29.6   +10.2  168 edges  cause_top_cells.rst
+a1      top     centred slice views, builder skew limit 15 ps            ECO round        +22.7   +17.3  232 edges  cause_clock_skew.rst
+a5      top     a1, default clock spacing, routed trim (first form)      ECO round        +0.4    +14.4  377 edges  cause_clock_skew.rst
+a6      top     clock change as proposed, 1.1 placement                  ECO round        +2.7    +14.4  377 edges  cause_clock_skew.rst
+ae5     top     clock change and cell change together                    ECO round        +8.9    +15.5  363 edges  cause_clock_skew.rst
+T0      slice   grid rebuilt as released                                 IR on release    n/a     n/a    n/a        cause_slice_ir.rst
+T1, T3  slice   row ends fed (the tool's option, and plain straps)       IR on release    n/a     n/a    n/a        cause_slice_ir.rst
+T4      slice   plain straps, rebuilt through finish                     finish           +19.5   +8.3   n/a        cause_slice_ir.rst
+======= ======= ======================================================== ================ ======= ====== ========== ============================
+
+Sign-off timed fa1 at -27.9 ps and fa2 at -2.0 ps of setup at SS, on port
+paths without an adder. T4's figures are sign-off's (``--only
+ir,slack,routing``). T0 to T3 keep the released placement and wiring, so
+their IR figures are estimates. The figures of every trial, and the side
+trials that the records name, are in the records.
+
