@@ -116,10 +116,54 @@ foreach name $planned_buffers {
     [$block findInst $name] setPlacementStatus FIRM
 }
 
+# INPUT BUFFERS AT THE PINS
+# Timing-driven placement buffers some input nets 50 to 100 um from their pin, and the ECO round would
+# then add a second buffer at the pin for the top's timing view (164 in release 1.1). Where the only
+# load of an input net is a buffer, it goes to the pin when it stands beyond the reach of the ECO round.
+# Every such buffer is then held in place, because the legalizer of later stages drags buffers that
+# stood near their pin here 20 to 40 um away (rx_rsp_ready and three scan inputs in the first 1.3 build).
+set port_reach 20.0
+set dbu [$block getDbUnitsPerMicron]
+set pin_buffers {}
+set moved_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} continue
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    lappend pin_buffers $buffer
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    lassign [[lindex $loads 0] getAvgXY] placed x y
+    if {!$found || !$placed || (abs($x - $pin_x) + abs($y - $pin_y)) <= $port_reach * $dbu} continue
+    $buffer setLocation $pin_x $pin_y
+    incr moved_buffers
+}
+detailed_placement
+set far_buffers 0
+foreach buffer $pin_buffers {
+    $buffer setPlacementStatus FIRM
+    set input [$buffer findITerm A]
+    lassign [[[$input getNet] get1stBTerm] getFirstPinLocation] found pin_x pin_y
+    lassign [$input getAvgXY] placed x y
+    if {(abs($x - $pin_x) + abs($y - $pin_y)) > $port_reach * $dbu} {
+        incr far_buffers
+    }
+}
+puts "3_place: [llength $pin_buffers] input buffers held at their pins, $moved_buffers of them moved there, $far_buffers left beyond $port_reach um"
+
 # Repair buffers come without supply connections.
 global_connect
 check_macros 3_place
 check_supplies 3_place
+
+# NOISE CURES
+# Repair would otherwise buffer every net into or over a slice for sharper edges, which no limit of
+# sign-off asks for. On the global routes of release 1.1 that took 2,373 buffers in 2,283 nets. The
+# setting is kept in the database for the later stages. It comes after the repair of this stage,
+# which with it put inverter pairs on scan input nets, where the stitch by clock leaf expects buffers.
+skip_noise_cures
 
 # BUDGET REPORT
 estimate_parasitics -placement

@@ -116,12 +116,21 @@ write_stage 6_route
 # ROUTED TIMING
 set rules $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
+
+# CONSTRAINTS ON THE EXTRACTED TREE
+# The port budgets count from the mean arrival of a reference register, which the SDC finds on the
+# timing of the moment. Read again on the extracted wires, they pick the register that sign-off picks,
+# and the repair below works on sign-off's budgets.
+read_checked_sdc constraints/vdtlb_top.sdc
+set_propagated_clock [all_clocks]
 report_stage_timing 6_detailed_route
 set hold_margin 10.0
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin} {
     repair_routed $hold_margin $rules M7
     write_stage 6_route
     extract_parasitics -for_timing -ext_model_file $rules
+    read_checked_sdc constraints/vdtlb_top.sdc
+    set_propagated_clock [all_clocks]
 }
 drt::check_drc -output_file $report_dir/6_route_drc_check.rpt
 set check_file [open $report_dir/6_route_drc_check.rpt]

@@ -37,6 +37,10 @@ foreach scene [sta::scenes] {
     read_spef -corner [$scene name] $build_dir/7_finish.spef
 }
 
+# The port budgets are read again on the extracted tree, as sign-off reads them.
+read_checked_sdc constraints/vdtlb_top.sdc
+set_propagated_clock [all_clocks]
+
 # FINAL TIMING
 report_stage_timing 7_finish
 report_stage_clock 7_finish

@@ -28,6 +28,10 @@ foreach scene [sta::scenes] {
     }
     read_spef -corner $name $spef
 }
+
+# The port budgets are read again on the extracted tree, as sign-off reads them.
+read_checked_sdc constraints/vdtlb_top.sdc
+set_propagated_clock [all_clocks]
 report_stage_timing 8_eco_before
 
 # HOLD ENDPOINTS
@@ -128,7 +132,11 @@ if {[dict size $hold_ends] || [llength $far_ports]} {
 
     dict for {pin slack} $hold_ends {
         set count [expr {max(1, min($longest_chain, int(ceil(($hold_margin - $slack) / $buffer_delay))))}]
-        set load [get_pins $pin]
+        # The capture mode lists output ports too, whose buffer goes in front of the port.
+        set load [get_pins -quiet $pin]
+        if {![llength $load]} {
+            set load [sta::get_port_pin [get_ports $pin]]
+        }
         for {set step 0} {$step < $count} {incr step} {
             incr hold_buffers
             set buffer [insert_buffer -buffer_cell $hold_cell -load_pins $load \
@@ -217,6 +225,8 @@ write_spef $build_dir/vdtlb_top.spef
 foreach scene [sta::scenes] {
     read_spef -corner [$scene name] $build_dir/vdtlb_top.spef
 }
+read_checked_sdc constraints/vdtlb_top.sdc
+set_propagated_clock [all_clocks]
 
 # FINAL TIMING
 report_stage_timing 8_eco
