@@ -11,7 +11,7 @@ XCHECK_TB := tests/xcheck/vdtlb_top_xcheck_tb.sv
 XCHECK_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 XCHECK_NAMES := rtl/vdtlb_pkg.sv $(filter-out rtl/vdtlb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-XCHECK_RTL := $(addprefix $(CHECK_SOURCES)/,$(XCHECK_NAMES))
+XCHECK_RTL := $(XCHECK_NAMES)
 XCHECK_PATCH := tests/cases/xcheck_no_ready_reset.patch
 POPPY_SIM := poppy sim --threads 1 --build-threads 1 -nospecify --seed 1
 
@@ -124,7 +124,7 @@ xcheck:
 xcheck-fault:
 	@rm -rf $(XCHECK_FAULT_BUILD)
 	@mkdir -p $(XCHECK_FAULT_BUILD)
-	@cp -r $(CHECK_SOURCES)/rtl $(XCHECK_FAULT_BUILD)/rtl
+	@cp -r rtl $(XCHECK_FAULT_BUILD)/rtl
 	@patch -s -p1 -d $(XCHECK_FAULT_BUILD) < $(XCHECK_PATCH) || \
 		{ echo "FAIL xcheck-fault: $(XCHECK_PATCH) no longer applies to rtl/"; exit 1; }
 	@$(call xcheck_files,$(addprefix $(XCHECK_FAULT_BUILD)/,$(XCHECK_NAMES))) > $(XCHECK_FAULT_BUILD)/files.f
@@ -142,13 +142,13 @@ xcheck-fault:
 MEASURE_BUILD := build/measure
 MEASURE_THREADS := 2
 FLAT_ESTIMATE ?=
-FLAT_INPUTS := FLAT_ESTIMATE="$(FLAT_ESTIMATE)" FLAT_THREADS=$(MEASURE_THREADS) FLAT_TOP_NETLIST=$(RELEASE_TOP)/vdtlb_top.v \
-	FLAT_TOP_SPEF=$(RELEASE_TOP)/vdtlb_top.spef
+FLAT_INPUTS := FLAT_ESTIMATE="$(FLAT_ESTIMATE)" FLAT_THREADS=$(MEASURE_THREADS) FLAT_TOP_NETLIST=$(TOP_BUILD)/vdtlb_top.v \
+	FLAT_TOP_SPEF=$(TOP_BUILD)/vdtlb_top.spef
 # The driver runs in tclsh and starts one session per mode and corner, and one per estimated level, with
 # these words before the script and the thread count.
 FLAT_TOOLS := FLAT_ESTIMATE_COMMAND="$(LAYPNR_CHECK)" FLAT_TIMING_COMMAND="$(LAYPNR_CHECK)"
 SLVT_SLICE ?= build/slice/final.def
-SLVT_TOP ?= $(RELEASE_TOP)/final.def
+SLVT_TOP ?= $(TOP_BUILD)/final.def
 MEASURE_FAULTS := $(MEASURE_BUILD)/faults
 
 .PHONY: flat-timing clock-tree slvt-share scan-flush measure-faults \
@@ -176,7 +176,7 @@ SCAN_LEVEL ?= slice
 SCAN_DB ?= $(abspath build/slice/3_place.odb)
 SCAN_BUILD := $(MEASURE_BUILD)/scan_$(SCAN_LEVEL)
 ifeq ($(SCAN_LEVEL),top)
-SCAN_NETLIST ?= $(abspath $(RELEASE_TOP)/vdtlb_top.v)
+SCAN_NETLIST ?= $(abspath $(TOP_BUILD)/vdtlb_top.v)
 SCAN_SLICE_NETLIST ?= build/slice/vdtlb_slice.v
 SCAN_CHAINS := 16
 SCAN_DEFINES := -DSCAN_TOP
@@ -297,8 +297,8 @@ layout-images:
 	@mkdir -p $(MEASURE_BUILD)/images
 	IMAGE_DEF=build/slice/final.def IMAGE_RESOLUTION=0.18 IMAGE_OUT=doc/images/slice_final.png \
 		$(IMAGE_DRAW) > $(MEASURE_BUILD)/images/slice.log 2>&1
-	python3 checks/top_image.py $(RELEASE_TOP)/final.def --lef $(IMAGE_CELL_LEFS) build/slice/vdtlb_slice.lef \
-		--spare-record $(RELEASE_TOP)/reports/spare_cells.txt --width 1400 --out doc/images/top_final.png \
+	python3 checks/top_image.py $(TOP_BUILD)/final.def --lef $(IMAGE_CELL_LEFS) build/slice/vdtlb_slice.lef \
+		--spare-record $(TOP_BUILD)/reports/spare_cells.txt --width 1400 --out doc/images/top_final.png \
 		> $(MEASURE_BUILD)/images/top.log 2>&1
 
 # WALK ORDER AT THE SLICE PINS
@@ -326,7 +326,7 @@ endef
 
 order-check:
 	@mkdir -p $(ORDER_BUILD)
-	@{ $(call order_files,$(CHECK_SOURCES)/rtl,$(CHECK_SOURCES)/tb); } > $(ORDER_BUILD)/files.f
+	@{ $(call order_files,rtl,tb); } > $(ORDER_BUILD)/files.f
 	@status=0; \
 	$(ORDER_SIM) -f $(ORDER_BUILD)/files.f $(ORDER_RUN) > $(ORDER_BUILD)/run.log 2>&1 || status=1; \
 	grep -E 'ORDER: |BENCH|PASS|FAIL' $(ORDER_BUILD)/run.log || tail -n 20 $(ORDER_BUILD)/run.log; \
@@ -338,10 +338,10 @@ order-check:
 order-check-fault:
 	@rm -rf $(ORDER_FAULT_BUILD)
 	@mkdir -p $(ORDER_FAULT_BUILD)
-	@cp -r $(CHECK_SOURCES)/rtl $(ORDER_FAULT_BUILD)/rtl
+	@cp -r rtl $(ORDER_FAULT_BUILD)/rtl
 	@patch -s -p1 -d $(ORDER_FAULT_BUILD) < $(ORDER_PATCH) || \
 		{ echo "FAIL order-check-fault: $(ORDER_PATCH) no longer applies to rtl/"; exit 1; }
-	@{ $(call order_files,$(ORDER_FAULT_BUILD)/rtl,$(CHECK_SOURCES)/tb); } > $(ORDER_FAULT_BUILD)/files.f
+	@{ $(call order_files,$(ORDER_FAULT_BUILD)/rtl,tb); } > $(ORDER_FAULT_BUILD)/files.f
 	@if $(ORDER_SIM) -f $(ORDER_FAULT_BUILD)/files.f $(ORDER_RUN) > $(ORDER_FAULT_BUILD)/run.log 2>&1; then \
 		echo "FAIL order-check-fault: the run passed the patched RTL"; exit 1; fi
 	@grep 'ORDER: .* sees iv_start ' $(ORDER_FAULT_BUILD)/run.log | head -n 5
@@ -455,8 +455,8 @@ sram-clock-check-fault:
 
 # TOP BENCH BUDGET AND MESSAGES
 # The twelve runs of the top bench may take 290,000 core cycles in all. The check reads the bench folder
-# of the ECO's sign-off run, which make signoff runs ahead of the own checks.
-BENCH_FOLDER ?= build/signoff/vdtlb_top_eco/bench
+# of the top's sign-off run, which make signoff runs ahead of the own checks.
+BENCH_FOLDER ?= build/signoff/vdtlb_top/bench
 BENCH_FAULTS := $(CHECKS_BUILD)/bench_faults
 
 .PHONY: bench-budget bench-budget-fault bench-messages bench-messages-fault

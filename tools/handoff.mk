@@ -19,8 +19,8 @@ HANDOFF_CORNERS := ss tt ff
 
 HANDOFF_SLICE_LEF := $(SLICE_BUILD)/vdtlb_slice.lef
 HANDOFF_SLICE_VIEWS := $(SLICE_BUILD)/vdtlb_slice_ss.lib $(SLICE_BUILD)/vdtlb_slice_tt.lib $(SLICE_BUILD)/vdtlb_slice_ff.lib
-HANDOFF_TOP_DB := $(RELEASE_TOP)/9_eco.odb
-HANDOFF_TOP_SPEF := $(RELEASE_TOP)/vdtlb_top.spef
+HANDOFF_TOP_DB := $(TOP_BUILD)/8_eco.odb
+HANDOFF_TOP_SPEF := $(TOP_BUILD)/vdtlb_top.spef
 HANDOFF_SLICE_DB := $(SLICE_BUILD)/6_finish.odb
 HANDOFF_SLICE_SPEF := $(SLICE_BUILD)/vdtlb_slice.spef
 
@@ -39,8 +39,8 @@ HANDOFF_SLICE_LINKS := vdtlb_slice.gds:$(SLICE_BUILD)/final.gds vdtlb_slice.lef:
 	vdtlb_slice_ff.lib:$(SLICE_BUILD)/vdtlb_slice_ff.lib vdtlb_slice.v:$(SLICE_BUILD)/vdtlb_slice.v \
 	vdtlb_slice.spef:$(SLICE_BUILD)/vdtlb_slice.spef vdtlb_slice.odb:$(SLICE_BUILD)/6_finish.odb \
 	vdtlb_slice.def:$(SLICE_BUILD)/final.def
-HANDOFF_TOP_LINKS := vdtlb_top.gds:$(RELEASE_TOP)/final.gds vdtlb_top.v:$(RELEASE_TOP)/vdtlb_top.v \
-	vdtlb_top.spef:$(RELEASE_TOP)/vdtlb_top.spef vdtlb_top.odb:$(HANDOFF_TOP_DB) vdtlb_top.def:$(RELEASE_TOP)/final.def
+HANDOFF_TOP_LINKS := vdtlb_top.gds:$(TOP_BUILD)/final.gds vdtlb_top.v:$(TOP_BUILD)/vdtlb_top.v \
+	vdtlb_top.spef:$(TOP_BUILD)/vdtlb_top.spef vdtlb_top.odb:$(HANDOFF_TOP_DB) vdtlb_top.def:$(TOP_BUILD)/final.def
 
 .PHONY: handoff-views handoff-slice handoff-top handoff-check handoff-check-fault
 
