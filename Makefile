@@ -1,12 +1,11 @@
 THREADS ?= 4
 
-.PHONY: all handoff signoff signoff-slice signoff-top signoff-eco own-checks
+.PHONY: all handoff signoff signoff-slice signoff-top own-checks
 
 all: handoff
 
 include tools/slice.mk
 include tools/top.mk
-include tools/eco.mk
 include tools/handoff.mk
 include tools/checks.mk
 include tools/xcheck_netlist.mk
@@ -15,51 +14,41 @@ include model/model.mk
 include tests/formal/formal.mk
 
 # HAND-OFF VIEWS
-# The top reads the slice's views by path, so the slice is finished first. Release 1.2 is the ECO on
-# the 1.1 top, which make builds first as its start, from the 1.1 RTL (tools/top.mk). The folders under build/handoff/ are made from the
-# finished slice and the ECO's top (tools/handoff.mk).
+# The top reads the slice's views by path, so the slice is finished first. The folders under
+# build/handoff/ are made from both finished levels (tools/handoff.mk). Release 1.2, the metal-only ECO
+# on the 1.1 top, is built from commit a49976b (README, section Building).
 handoff:
 	$(MAKE) slice-handoff
 	$(MAKE) top-gds
-	$(MAKE) eco
 	$(MAKE) handoff-views
 
 # SIGN-OFF
-# One whole run at a time: the slice, then the ECO's configuration, then the project's own checks. A
-# release run may leave nothing pending.
+# One whole run at a time, slice first, then the project's own checks. A release run may leave
+# nothing pending.
 SIGNOFF_JOBS ?= $(THREADS)
 
 signoff: handoff
 	$(MAKE) signoff-slice
-	$(MAKE) signoff-eco
+	$(MAKE) signoff-top
 	$(MAKE) own-checks
 
 signoff-slice:
 	signoff run signoff/vdtlb_slice.toml --release -j $(SIGNOFF_JOBS)
 
-# The 1.1 top is now only the ECO's start. Its configuration judges its synthesis, layout and timing
-# against the 1.1 RTL. The bench is 1.2's, which fails on the 1.1 RTL, so the function checks stay out.
-START_CHECKS := lock,design,logic,layout,decks,timing
-
 signoff-top:
-	signoff run signoff/vdtlb_top.toml --only $(START_CHECKS) -j $(SIGNOFF_JOBS)
-
-signoff-eco: eco-synth
-	signoff run signoff/vdtlb_top_eco.toml --release -j $(SIGNOFF_JOBS)
+	signoff run signoff/vdtlb_top.toml --release -j $(SIGNOFF_JOBS)
 
 # OWN CHECKS
 # Each check runs as a make of its own, so a failure hides no other result. Every verdict goes to
-# build/checks/verdicts.txt, and the target fails if any check failed. The top's checks read the
-# released top (RELEASE_TOP in tools/eco.mk) and the sources as they are.
+# build/checks/verdicts.txt, and the target fails if any check failed.
 OWN_CHECKS := floorplan-check $(FLOORPLAN_FAULTS) xcheck xcheck-fault xcheck-netlist xcheck-netlist-fault \
 	order-check order-check-fault slice-equivalence flat-timing clock-tree slvt-share slvt-share-fault \
 	flat-timing-fault-no-spef flat-timing-fault clock-tree-fault scan-flush-slice scan-flush-top scan-flush-fault \
 	handoff-lef-check handoff-lef-check-fault handoff-timing-check handoff-timing-check-fault formal-mutant-106 formal-mutant-98 \
-	sram-gate-check sram-gate-check-fault eco-fingerprint-check eco-fingerprint-fault eco-mode-paths eco-mode-paths-fault \
-	eco-lef-compare eco-lef-compare-fault eco-bench-fault start-rtl-check start-rtl-check-fault release-digests \
-	release-digests-fault sram-clock-check-fault bench-budget bench-budget-fault bench-messages bench-messages-fault
-OWN_CHECK_SETTINGS := FLOORPLAN_TOP_DEF=$(RELEASE_TOP)/final.def XCHECK_NETLIST=$(RELEASE_TOP)/vdtlb_top.v \
-	XCHECK_PACKAGE=$(CHECK_SOURCES)/rtl/vdtlb_pkg.sv
+	sram-gate-check sram-gate-check-fault sram-clock-check-fault bench-budget bench-budget-fault bench-messages \
+	bench-messages-fault
+OWN_CHECK_SETTINGS := FLOORPLAN_TOP_DEF=$(TOP_BUILD)/final.def XCHECK_NETLIST=$(TOP_BUILD)/vdtlb_top.v \
+	XCHECK_PACKAGE=rtl/vdtlb_pkg.sv
 VERDICTS := $(CHECKS_BUILD)/verdicts.txt
 
 .PHONY: scan-flush-slice scan-flush-top
