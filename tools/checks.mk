@@ -43,13 +43,14 @@ floorplan-check:
 
 # FLOORPLAN FAULTS
 # Each case breaks one copy of a placed DEF and needs the named item to pass on the clean DEF and to
-# fail on the copy, with a failing exit status.
+# fail on the copy, with a failing exit status. A fourth argument names another script of
+# tests/cases to break the copy with.
 define floorplan_fault
 @mkdir -p $(FAULTS_BUILD)
 @FLOORPLAN_LEVEL=$(1) $(FLOORPLAN_CHECK) > $(FAULTS_BUILD)/$@_clean.log 2>&1; \
 	grep -q '^PASS  $(1) $(3):' $(FAULTS_BUILD)/$@_clean.log || \
 	{ echo "FAIL $@: '$(3)' does not pass on the clean $(1) DEF, so the case proves nothing"; exit 1; }
-@python3 tests/cases/break_def.py $(2) --out $(FAULTS_BUILD)/$@.def build/$(1)/3_place.def
+@python3 tests/cases/$(or $(4),break_def.py) $(2) --out $(FAULTS_BUILD)/$@.def build/$(1)/3_place.def
 @if FLOORPLAN_LEVEL=$(1) PLACED_DEF=$(FAULTS_BUILD)/$@.def $(FLOORPLAN_CHECK) > $(FAULTS_BUILD)/$@.log 2>&1; then \
 	echo "FAIL $@: the check passed a broken DEF"; exit 1; fi
 @grep '^FAIL  $(1) $(3):' $(FAULTS_BUILD)/$@.log || { echo "FAIL $@: '$(3)' did not fail"; exit 1; }
@@ -67,7 +68,7 @@ endef
 
 FLOORPLAN_FAULTS := fault-slice-macro-mirrored fault-slice-pin-moved fault-slice-scan-cut \
 	fault-top-slice-unmirrored fault-top-pin-moved fault-slice-no-layers fault-top-no-def \
-	fault-slice-outline-grown fault-slice-pin-off-plan fault-top-pin-off-plan
+	fault-slice-outline-grown fault-slice-pin-off-plan fault-top-pin-off-plan fault-slice-rail-ends-unfed
 .PHONY: $(FLOORPLAN_FAULTS)
 
 floorplan-check-fault: $(FLOORPLAN_FAULTS)
@@ -95,6 +96,9 @@ fault-slice-pin-off-plan:
 
 fault-top-pin-off-plan:
 	$(call floorplan_fault,top,--shift-pin rx_req_va[3]=0.048,pins at their planned places)
+
+fault-slice-rail-ends-unfed:
+	$(call floorplan_fault,slice,,rail ends fed,unfeed_rail_ends.py)
 
 fault-slice-no-layers:
 	@mkdir -p $(FAULTS_BUILD)
