@@ -597,6 +597,81 @@ proc keepout_depth {inst edge} {
     um $covered
 }
 
+# RAIL ENDS
+# Every M1 and M2 rail is fed from the M5 straps through via stacks that start on M2, and the M1 rail
+# joins its M2 twin along its whole length. The figure is how far a rail end runs past the last stack
+# on that rail, with the strap pitch read from the floorplan script.
+proc rail_end_item {} {
+    set handle [open $::floorplan_script]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^set strap_pitch ([0-9.]+)$} $text -> pitch]} {
+        error "no strap_pitch in [file tail $::floorplan_script]"
+    }
+    set limit [expr {$pitch / 2.0}]
+    set rails 0
+    set long_ends 0
+    set worst -1
+    foreach net {VDD VSS} {
+        set pieces [dict create]
+        set stacks [dict create]
+        foreach swire [[$::block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {[$box isVia]} {
+                    set via [$box getBlockVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getTechVia]
+                    }
+                    if {[[$via getBottomLayer] getName] eq "M2"} {
+                        dict lappend stacks $y [expr {([$box xMin] + [$box xMax]) / 2}]
+                    }
+                } elseif {[$box getWireShapeType] eq "FOLLOWPIN" && [[$box getTechLayer] getName] in {M1 M2}} {
+                    dict lappend pieces [list [[$box getTechLayer] getName] $y] [list [$box xMin] [$box xMax]]
+                }
+            }
+        }
+
+        # Pieces that touch on one layer and line form one rail.
+        dict for {key spans} $pieces {
+            lassign $key layer y
+            set merged {}
+            foreach span [lsort -integer -index 0 $spans] {
+                if {[llength $merged] && [lindex $span 0] <= [lindex $merged end 1]} {
+                    lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+                } else {
+                    lappend merged $span
+                }
+            }
+            set xs [expr {[dict exists $stacks $y] ? [lsort -integer [dict get $stacks $y]] : {}}]
+            foreach rail $merged {
+                lassign $rail x0 x1
+                incr rails
+                set fed [lmap x $xs {expr {$x >= $x0 && $x <= $x1 ? $x : [continue]}}]
+                if {[llength $fed]} {
+                    set ends [list [expr {[lindex $fed 0] - $x0}] $x0 [expr {$x1 - [lindex $fed end]}] $x1]
+                } else {
+                    set ends [list [expr {$x1 - $x0}] $x0]
+                }
+                foreach {run x} $ends {
+                    if {[um $run] > $limit} {
+                        incr long_ends
+                    }
+                    if {$run > $worst} {
+                        set worst $run
+                        set where [format "%s %s rail at y %.3f um, end at x %.3f um" $net $layer [um $y] [um $x]]
+                    }
+                }
+            }
+        }
+    }
+    if {!$rails} {
+        error "no M1 or M2 rail in [file tail $::placed_def]"
+    }
+    list [expr {!$long_ends}] [format "worst %.3f um past the last via (%s), %d rail ends of %d rails over %.2f um" \
+        [um $worst] $where $long_ends $rails $limit]
+}
+
 set mirror_y {R0 MY MY R0 MX R180 R180 MX}
 set mirror_x {R0 MX MX R0 MY R180 R180 MY}
 
@@ -637,6 +712,8 @@ if {$level eq "slice"} {
             [format "die %.3f x %.3f um, frozen at %.3f x %.3f um in %s" $actual_width $actual_height $width $height \
                 [file tail $floorplan_script]]
     }
+
+    item "rail ends fed" {rail_end_item}
 
     # A pin goes to the nearest free track clear of the M5 straps, which can be up to 0.3 um from its aim.
     item "pins at their planned places" {pin_plan_item $pin_plan 0.5}

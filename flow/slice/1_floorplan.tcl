@@ -112,11 +112,67 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+set strap_pitch 5.4
+set strap_offsets {VSS 0.3 VDD 0.492}
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# RAIL END STRAPS
+# Rows stop 2 um short of each macro, and their rails can run almost a pitch past the last M5 strap. A
+# clock buffer at such a row end draws its current along the thin rails alone and sets the slice's IR
+# drop. Where a rail runs more than half a pitch past its last strap, one M5 strap of that net is
+# added just inside the row end.
+set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set row_ends {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set bottom [expr {double([$box yMin]) / $dbu}]
+    set top [expr {double([$box yMax]) / $dbu}]
+    foreach x [list [$box xMin] [$box xMax]] side {west east} {
+        set x [expr {double($x) / $dbu}]
+        if {$x < 0.001 || $x > $die_width - 0.001} {
+            continue
+        }
+        set key [list [format %.3f $x] $side]
+        if {[dict exists $row_ends $key]} {
+            lassign [dict get $row_ends $key] low high
+            set bottom [expr {min($low, $bottom)}]
+            set top [expr {max($high, $top)}]
+        }
+        dict set row_ends $key [list $bottom $top]
+    }
+}
+
+# The straps sit on M5 tracks, VSS outside VDD at a west end and VDD outside VSS at an east end, clear
+# of the end cap.
+set insets {west {VSS 0.33 VDD 0.666} east {VDD 0.678 VSS 1.014}}
+set end_straps {}
+dict for {key span} $row_ends {
+    lassign $key x side
+    lassign $span low high
+    dict for {net offset} $strap_offsets {
+        if {$side eq "west"} {
+            set overhang [expr {$offset + $strap_pitch * ceil(($x - $offset) / $strap_pitch) - $x}]
+            set centre [expr {$x + [dict get $insets $side $net]}]
+        } else {
+            set overhang [expr {$x - $offset - $strap_pitch * floor(($x - $offset) / $strap_pitch)}]
+            set centre [expr {$x - [dict get $insets $side $net]}]
+        }
+        if {$overhang <= $strap_pitch / 2} {
+            continue
+        }
+        set centre [expr {0.012 + 0.048 * round(($centre - 0.012) / 0.048)}]
+        lappend end_straps [list $net $centre $low $high]
+        add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch $strap_pitch -offset $centre -number_of_straps 1 \
+            -nets $net
+        puts [format "floorplan: %s strap at x %.3f um, y %.2f to %.2f um, for the %s row end at %.3f um (%.2f um past its last strap)" \
+            $net $centre $low $high $side $x $overhang]
+    }
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -126,6 +182,36 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2 2 2 
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+# The added straps would cross the signal pins on M5 at the north edge, so each is cut back to the rows
+# whose end it feeds, and its vias beyond them go too. A cut strap ends 0.06 um past the outer rails.
+set die [$block getDieArea]
+foreach strap $end_straps {
+    lassign $strap net centre low high
+    set x [expr {round($centre * $dbu)}]
+    set strap_bottom [expr {max([$die yMin], round(($low - 0.06) * $dbu))}]
+    set strap_top [expr {min([$die yMax], round(($high + 0.06) * $dbu))}]
+    foreach swire [[$block findNet $net] getSWires] {
+        set strap_box {}
+        foreach box [$swire getWires] {
+            if {abs(([$box xMin] + [$box xMax]) / 2 - $x) > 1} {
+                continue
+            }
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+                set strap_box [list [$box getTechLayer] [$box xMin] [$box xMax]]
+                odb::dbSBox_destroy $box
+            } elseif {$y < round($low * $dbu) || $y > round($high * $dbu)} {
+                odb::dbSBox_destroy $box
+            }
+        }
+        if {[llength $strap_box]} {
+            lassign $strap_box layer left right
+            odb::dbSBox_create $swire $layer $left $strap_bottom $right $strap_top STRIPE
+        }
+    }
+}
+puts [format "floorplan: %d rail end straps" [llength $end_straps]]
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -147,11 +147,12 @@ estimate_parasitics -placement
 report_stage_timing 4_cts_before_repair
 
 # TIMING REPAIR
-# Setup binds at SS and hold at FF. The hold margin is kept above zero because hold inside a slice
-# reads 4 to 6 ps worse in flat timing across the top than in the slice alone.
+# Setup binds at SS and hold at FF. Hold is repaired to 10 ps, not to zero, because the top's flat hold
+# rests on the slice's worst path and hold inside a slice reads 4 to 6 ps worse flat than in the slice
+# alone.
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 10
 
 # LEGAL PLACEMENT
 detailed_placement

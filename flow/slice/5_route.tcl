@@ -42,10 +42,12 @@ if {[sta::worst_slack -max] < $far_off} {
 }
 
 # REPAIR ON GLOBAL ROUTES
+# Hold keeps the 10 ps margin of the clock tree stage in every repair here.
+set hold_margin 10
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -67,8 +69,8 @@ write_stage 5_route
 set rules $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
 report_stage_timing 5_detailed_route
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
-    repair_routed 8 $rules M6
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin} {
+    repair_routed $hold_margin $rules M6
     write_stage 5_route
     extract_parasitics -for_timing -ext_model_file $rules
 }

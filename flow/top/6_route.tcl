@@ -124,6 +124,7 @@ extract_parasitics -for_timing -ext_model_file $rules
 read_checked_sdc constraints/vdtlb_top.sdc
 set_propagated_clock [all_clocks]
 report_stage_timing 6_detailed_route
+
 set hold_margin 10.0
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin} {
     repair_routed $hold_margin $rules M7

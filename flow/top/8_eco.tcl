@@ -38,9 +38,9 @@ report_stage_timing 8_eco_before
 # Routed repair can leave an endpoint a few ps short of hold. Each endpoint under the margin gets a
 # chain of hold buffers in front of its own pin, so no other load of the net is delayed. A BUFx2 in
 # RVT adds 10 to 12 ps at FF in front of one flop, and the chain is sized at 10 ps a buffer.
-# The margin of 10 ps covers the difference between this extraction and sign-off's, which read the
-# fill port inputs 2.5 ps worse at FF with no margin.
-set hold_margin 10.0
+# The margin of 12 ps covers the difference between this extraction and sign-off's, which read the
+# fill port inputs 2.3 to 2.5 ps worse at FF, and the release's aim of +9 ps in sign-off.
+set hold_margin 12.0
 if {[info exists env(TOP_ECO_HOLD_MARGIN)] && $env(TOP_ECO_HOLD_MARGIN) ne ""} {
     set hold_margin $env(TOP_ECO_HOLD_MARGIN)
 }
