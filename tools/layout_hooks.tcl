@@ -29,3 +29,20 @@ proc build_clock_trees {buffers root max_skew max_slew {ndr {}}} {
     set rule [expr {$ndr eq {} ? {} : [list -apply_ndr $ndr]}]
     clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $max_skew -max_slew $max_slew {*}$rule
 }
+
+proc place_globally {seed args} {
+    global_placement {*}$args -random_seed $seed
+}
+
+proc repair_reach_at_effort {effort args} {
+    repair_reach {*}$args -effort $effort
+}
+
+proc extract_for_timing {rules} {
+    extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# Extraction refuses a layout with shorts unless told to let them through.
+proc extract_despite_shorts {rules} {
+    extract_parasitics -ext_model_file $rules -allow_connection_faults
+}
