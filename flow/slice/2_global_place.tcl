@@ -11,12 +11,12 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 set_dont_touch [get_cells {input* output*}]
 
 # FIRST PLACEMENT
-global_placement -timing_driven -density 0.6 -random_seed 1
+place_globally 1 -timing_driven -density 0.6
 
 # SCAN CHAINS
 source flow/scan/stitch_chains.tcl
 
 # PLACEMENT WITH THE CHAINS
-global_placement -incremental -timing_driven -density 0.6 -random_seed 1
+place_globally 1 -incremental -timing_driven -density 0.6
 
 write_stage 2_global_place

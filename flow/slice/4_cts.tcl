@@ -62,7 +62,7 @@ foreach cell [get_cells * -filter "ref_name =~ ICG*"] {
 # CLOCK TREE
 # SLVT buffers keep the insertion under 200 ps at SS.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_SL -max_skew 30 -max_slew 55
+build_clock_trees $clock_buffers BUFx12f_ASAP7_75t_SL 30 55
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gate is placed beside its SRAM's clock pin and fed from the net that feeds the nearest

@@ -67,12 +67,12 @@ write_stage 5_route
 
 # ROUTED TIMING
 set rules $platform/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_stage_timing 5_detailed_route
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin} {
     repair_routed $hold_margin $rules M6
     write_stage 5_route
-    extract_parasitics -for_timing -ext_model_file $rules
+    extract_for_timing $rules
 }
 drt::check_drc -output_file $report_dir/5_route_drc_check.rpt
 set router_violations [drc_markers $report_dir/5_route_drc_check.rpt]

@@ -94,7 +94,7 @@ puts [format "budgets: %d slice inputs and %d slice outputs held to %.0f ps" [ll
 # REPAIR
 # The planned crossings are kept out of repair, which mends the other nets with a third of the slew
 # limit in hand and cuts their wires at the width of a slice column.
-repair_reach -disable_buffer_pruning 1 -effort high
+repair_reach_at_effort high -disable_buffer_pruning 1
 repair_design -max_wire_length 172 -slew_margin 30
 repair_timing -setup -skip_pin_swap
 repair_design -max_wire_length 172

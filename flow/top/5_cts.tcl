@@ -20,7 +20,7 @@ set_wire_rc -clock -layer M5
 # clk_core pin, so the top flops are clocked at the mean register arrival of the slices. SLVT buffers
 # keep the slice pins under 300 ps at SS.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_SL -max_skew 40 -max_slew 55
+build_clock_trees $clock_buffers BUFx12f_ASAP7_75t_SL 40 55
 global_connect
 
 set ::clock_tree_built 1

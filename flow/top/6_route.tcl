@@ -115,7 +115,7 @@ write_stage 6_route
 
 # ROUTED TIMING
 set rules $platform/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 
 # CONSTRAINTS ON THE EXTRACTED TREE
 # The port budgets count from the mean arrival of a reference register, which the SDC finds on the
@@ -129,7 +129,7 @@ set hold_margin 10.0
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin} {
     repair_routed $hold_margin $rules M7
     write_stage 6_route
-    extract_parasitics -for_timing -ext_model_file $rules
+    extract_for_timing $rules
     read_checked_sdc constraints/vdtlb_top.sdc
     set_propagated_clock [all_clocks]
 }

@@ -31,7 +31,7 @@ write_stage 7_finish
 # One extraction serves both corners, because ASAP7 has one set of rules. It is read back for each
 # corner on its own, since a single read leaves the fast corner a few ps off. Extraction refuses a
 # layout with shorts, which are counted above, so they are let through here to keep the timing reports.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+extract_despite_shorts $platform/rcx_patterns.rules
 write_spef $build_dir/7_finish.spef
 foreach scene [sta::scenes] {
     read_spef -corner [$scene name] $build_dir/7_finish.spef

@@ -220,7 +220,7 @@ write_def $build_dir/final.def
 write_verilog -remove_cells $filler_cells $build_dir/vdtlb_top.v
 
 # EXTRACTION
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+extract_despite_shorts $platform/rcx_patterns.rules
 write_spef $build_dir/vdtlb_top.spef
 foreach scene [sta::scenes] {
     read_spef -corner [$scene name] $build_dir/vdtlb_top.spef
