@@ -81,13 +81,15 @@ $(HANDOFF_TOP)/vdtlb_top.lef: $(HANDOFF_STAMPS)/top_lef.sha
 
 # TOP TIMING VIEWS
 # One session a corner, each with only the libraries and the slice view of its corner. The database and
-# extraction come from HANDOFF_TOP_DB and HANDOFF_TOP_SPEF, so the views of another layout (the ECO's)
-# are written by setting these two.
+# extraction come from HANDOFF_TOP_DB and HANDOFF_TOP_SPEF, so the views of another layout are written
+# by setting these two. Each step leaves its measure of the arcs between two outputs beside the view
+# (vdtlb_top_CORNER.arcs.rpt), and a step that stops prints its lines.
 define handoff_top_view
 $(HANDOFF_TOP)/vdtlb_top_$(1).lib: $(HANDOFF_STAMPS)/top_views.sha
 	@mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_DIR=$(HANDOFF_TOP) TOP_CORNER=$(1) SLICE_VIEW=$(SLICE_BUILD)/vdtlb_slice_$(1).lib TOP_DB=$(HANDOFF_TOP_DB) \
-		TOP_SPEF=$(HANDOFF_TOP_SPEF) $(HANDOFF_LAYPNR) flow/top/timing_view.tcl > $(HANDOFF_LOGS)/top_timing_view_$(1).log 2>&1
+		TOP_SPEF=$(HANDOFF_TOP_SPEF) $(HANDOFF_LAYPNR) flow/top/timing_view.tcl > $(HANDOFF_LOGS)/top_timing_view_$(1).log 2>&1 || \
+		{ grep -E '^(timing_view|Error)' $(HANDOFF_LOGS)/top_timing_view_$(1).log | grep -v '^timing_view: arc '; exit 1; }
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,$(corner))))
 
@@ -237,4 +239,50 @@ handoff-timing-check-fault: handoff-timing-check-edge-fault
 		grep -q "^FAIL  $$corner no optimistic port: .*$(HANDOFF_FAULT_ARC_PIN) setup" $(HANDOFF_FAULT_TIMING)/compare.log || \
 			{ echo "FAIL $@: the scaled arc of $(HANDOFF_FAULT_ARC_PIN) was not found at $$corner"; exit 1; }; \
 	done
+	@echo "PASS $@"
+
+# VIEW STEP FAULT
+# The view step must stop on a top that holds the full adder on a port path, which a top synthesized
+# with FAx1 allowed does at rx_req_valid and tx_req_valid. VIEW_FAULT_DB and VIEW_FAULT_SPEF name such
+# a layout. By default one is synthesized from the top's RTL with SYNTH_DONT_USE empty and built to its
+# finish stage in VIEW_FAULT_TOP, a folder under build/. The step runs at one corner into a folder of
+# its own and must stop on an edge of VIEW_FAULT_PORT, write its measure and leave no view there.
+VIEW_FAULT_TOP ?= build/view_fault/top
+VIEW_FAULT_DB ?= $(VIEW_FAULT_TOP)/7_finish.odb
+VIEW_FAULT_SPEF ?= $(VIEW_FAULT_TOP)/7_finish.spef
+VIEW_FAULT_CORNER ?= ss
+VIEW_FAULT_PORT ?= rx_req_valid
+VIEW_FAULT_OUT := $(HANDOFF_CHECKS)/faults/view_step
+VIEW_FAULT_LOG := $(VIEW_FAULT_OUT)/timing_view_$(VIEW_FAULT_CORNER).log
+
+.PHONY: view-step-fault
+
+# Synthesis writes into build/LEVEL, so the netlist is made under a level name of its own, and the
+# inner make must not remake it, because the top's own rule would write build/top/synth.v. The inner
+# make builds the layout through the top flow's rules, so these two rules stay out of it.
+ifneq ($(abspath $(TOP_BUILD)),$(abspath $(VIEW_FAULT_TOP)))
+$(VIEW_FAULT_TOP)/synth.v:
+	@mkdir -p $(VIEW_FAULT_TOP)/logs
+	SYNTH_EXTRA_LEFS=$(SLICE_LEF) SYNTH_EXTRA_LIBS=$(SLICE_LIB) SYNTH_SDC=constraints/vdtlb_top.sdc THREADS=$(THREADS) \
+		SYNTH_DONT_USE= gatesyn tools/synth.tcl $(patsubst build/%,%,$(VIEW_FAULT_TOP)) vdtlb_top $(TOP_RTL) \
+		> $(VIEW_FAULT_TOP)/logs/synth.log 2>&1
+
+$(VIEW_FAULT_TOP)/7_finish.odb $(VIEW_FAULT_TOP)/7_finish.spef &: $(VIEW_FAULT_TOP)/synth.v
+	$(MAKE) --no-print-directory TOP_BUILD=$(VIEW_FAULT_TOP) -o $(VIEW_FAULT_TOP)/synth.v top-finish
+endif
+
+view-step-fault: $(VIEW_FAULT_DB) $(VIEW_FAULT_SPEF)
+	@rm -rf $(VIEW_FAULT_OUT)/view $(VIEW_FAULT_OUT)/work
+	@mkdir -p $(VIEW_FAULT_OUT)/view
+	@if HANDOFF_DIR=$(VIEW_FAULT_OUT)/view HANDOFF_WORK=$(VIEW_FAULT_OUT)/work TOP_CORNER=$(VIEW_FAULT_CORNER) \
+		SLICE_VIEW=$(SLICE_BUILD)/vdtlb_slice_$(VIEW_FAULT_CORNER).lib SLICE_LEF=$(HANDOFF_SLICE_LEF) TOP_DB=$(VIEW_FAULT_DB) \
+		TOP_SPEF=$(VIEW_FAULT_SPEF) THREADS=$(HANDOFF_THREADS) laypnr -threads $(HANDOFF_THREADS) -exit flow/top/timing_view.tcl \
+		> $(VIEW_FAULT_LOG) 2>&1; then echo "FAIL $@: the view step passed $(VIEW_FAULT_DB)"; exit 1; fi
+	@grep -E '^(timing_view|Error)' $(VIEW_FAULT_LOG) | grep -v '^timing_view: arc '
+	@grep -q '^Error: .*port edges move through an arc between two outputs' $(VIEW_FAULT_LOG) || \
+		{ echo "FAIL $@: the view step stopped for another reason"; exit 1; }
+	@grep -Eq '^timing_view: $(VIEW_FAULT_PORT) (setup|hold) (rise|fall) [-+][0-9.]+ ps through an arc' $(VIEW_FAULT_LOG) || \
+		{ echo "FAIL $@: no edge of $(VIEW_FAULT_PORT) was named"; exit 1; }
+	@test -s $(VIEW_FAULT_OUT)/view/vdtlb_top_$(VIEW_FAULT_CORNER).arcs.rpt || { echo "FAIL $@: no measure was written"; exit 1; }
+	@test ! -e $(VIEW_FAULT_OUT)/view/vdtlb_top_$(VIEW_FAULT_CORNER).lib || { echo "FAIL $@: a view was left in the folder"; exit 1; }
 	@echo "PASS $@"
