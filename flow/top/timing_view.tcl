@@ -89,8 +89,9 @@ puts [format "timing_view: %s setup %.1f ps, hold %.1f ps on the real database" 
 
 # ARCS BETWEEN TWO OUTPUTS
 # The model writer leaves out every arc from one output of a cell to another (CON to SN of the full
-# adder), so a port path through one comes out short in the view. Each port is timed with these arcs
-# and without them, and the difference is added to the port's setup or hold constraints in the view.
+# adder), so a port path through one reads short in the view. Every port edge is timed with these arcs
+# and without them, and the step stops if any edge moves, because the view would not match the block
+# there. The top is synthesized without FAx1 for this reason.
 proc edge_slacks {} {
     set found {}
     foreach port [get_ports *] {
@@ -115,106 +116,83 @@ foreach master [lsort -unique [lmap cell [get_cells *] {get_property $cell ref_n
         }
     }
 }
-set detours {}
+set arcs {}
 dict for {master pairs} $masters {
     set cells [get_cells -filter "ref_name == $master" *]
     foreach {from to} [lsort -unique -stride 2 $pairs] {
-        lappend detours $from $to $cells
+        lappend arcs $from $to $cells
         puts "timing_view: arc $from to $to of $master, [llength $cells] cells"
     }
 }
-set with_detours [edge_slacks]
-foreach {from to cells} $detours {
+set arc_count [expr {[llength $arcs] / 3}]
+puts "timing_view: $arc_count arcs between two outputs in the masters of the top"
+
+# Port slacks with and without the arcs
+set with_arcs [edge_slacks]
+foreach {from to cells} $arcs {
     set_disable_timing -from $from -to $to $cells
 }
-set without_detours [edge_slacks]
-foreach {from to cells} $detours {
+set without_arcs [edge_slacks]
+foreach {from to cells} $arcs {
     unset_disable_timing -from $from -to $to $cells
 }
 
-# {port {setup|hold {rise|fall delta}}} for each port that a detour makes worse
-set corrections {}
-dict for {name slacks} $with_detours {
-    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+# An edge that moves by more than 0.01 ps either way stops the step, since the view then reads it
+# differently from the block. Both timings run on the same graph, so an edge that no such arc reaches
+# keeps its slack exactly, and 0.01 ps is the last digit of the report.
+set threshold 0.01
+set edge_labels {slack_max_rise {setup rise} slack_max_fall {setup fall} slack_min_rise {hold rise} slack_min_fall {hold fall}}
+set rows {}
+set moves {}
+set timed_edges 0
+dict for {name slacks} $with_arcs {
+    set direction [get_property [get_ports $name] direction]
+    dict for {property label} $edge_labels {
         set with [dict get $slacks $property]
-        set without [dict get $without_detours $name $property]
-        if {![timed $with]} continue
-        if {![timed $without]} {
-            error "timing_view: $name is timed only through an arc between two outputs"
-        }
-        set delta [expr {$without - $with}]
-        if {$delta < 0.005} continue
-        if {[get_property [get_ports $name] direction] ne "input"} {
-            error [format "timing_view: %s %s is %.2f ps worse through an arc between two outputs, and only\
-                inputs are corrected" $name $property $delta]
-        }
-        lassign [split $property _] - side edge
-        dict set corrections $name [expr {$side eq "max" ? "setup" : "hold"}] $edge $delta
-        puts [format "timing_view: %s %s %s +%.2f ps through an arc between two outputs" $name \
-            [expr {$side eq "max" ? "setup" : "hold"}] $edge $delta]
-    }
-}
-set model $out_dir/${design}_$view.lib
-write_timing_model -library_name ${design}_$view -cell_name $design $model
-
-# CORRECTED CONSTRAINTS
-# Every setup or hold table of a corrected input moves by the difference of its data edge, whatever
-# its clock, so an input with arcs to two clocks errs on the safe side.
-proc shift_values {line delta} {
-    set shifted ""
-    while {[regexp -indices {"([^"]*)"} $line -> numbers]} {
-        lassign $numbers first last
-        set values [lmap value [split [string range $line $first $last] ,] {format %.2f [expr {$value + $delta}]}]
-        append shifted [string range $line 0 [expr {$first - 1}]] [join $values ,] \"
-        set line [string range $line [expr {$last + 2}] end]
-    }
-    return $shifted$line
-}
-set file [open $model]
-set lines [split [read $file] \n]
-close $file
-set pin ""
-set check ""
-set delta ""
-set inside 0
-set shifted 0
-set corrected {}
-set patched {}
-foreach line $lines {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-        set check ""
-    } elseif {[regexp {^\s*timing_type\s*:\s*(setup|hold)_(rising|falling)\s*;} $line -> check]} {
-    } elseif {[regexp {^\s*timing_type\s} $line]} {
-        set check ""
-    } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
-        set delta ""
-        if {$check ne "" && [dict exists $corrections $pin $check $edge]} {
-            set delta [dict get $corrections $pin $check $edge]
-            dict set corrected $pin,$check,$edge 1
-        }
-    } elseif {$delta ne "" && [regexp {^\s*values\(} $line]} {
-        set inside 1
-    }
-    if {$inside} {
-        set line [shift_values $line $delta]
-        incr shifted
-        if {[string match {*);*} $line]} {
-            set inside 0
-            set delta ""
-        }
-    }
-    lappend patched $line
-}
-dict for {name checks} $corrections {
-    dict for {check edges} $checks {
-        foreach edge [dict keys $edges] {
-            if {![dict exists $corrected $name,$check,$edge]} {
-                error "timing_view: the view has no $check $edge constraint of $name to correct"
+        set without [dict get $without_arcs $name $property]
+        if {![timed $with] && ![timed $without]} continue
+        incr timed_edges
+        if {[timed $with] && [timed $without]} {
+            set moved [format %+.2f [expr {$without - $with}]]
+            lappend rows [format "%-28s %-6s %-6s %-4s %10.2f %10.2f %8s" $name $direction {*}$label $with $without $moved]
+            if {abs($without - $with) > $threshold} {
+                lappend moves "$name $label $moved ps"
             }
+        } else {
+            set shown [lmap slack [list $with $without] {expr {[timed $slack] ? [format %.2f $slack] : "untimed"}}]
+            lappend rows [format "%-28s %-6s %-6s %-4s %10s %10s %8s" $name $direction {*}$label {*}$shown untimed]
+            lappend moves "$name $label timed on one side only"
         }
     }
 }
-set file [open $model w]
-puts -nonewline $file [join $patched \n]
+foreach move $moves {
+    puts "timing_view: $move through an arc between two outputs"
+}
+
+# Measure beside the view
+set report $out_dir/${design}_$view.arcs.rpt
+set file [open $report w]
+puts $file "Port slacks at $corner with and without the arcs between two outputs ($arc_count arcs)"
+puts $file "[dict size $with_arcs] ports, $timed_edges port edges timed, [llength $moves] moved by more than $threshold ps"
+puts $file ""
+puts $file [format "%-28s %-6s %-6s %-4s %10s %10s %8s" port dir check edge with without moved]
+foreach row $rows {
+    puts $file $row
+}
 close $file
-puts "timing_view: wrote $model, [dict size $corrections] ports corrected in $shifted table lines"
+
+# VIEW AS WRITTEN
+# A view that fails the measure is written to the work folder only, and any older view of the corner
+# is deleted, so that make does not take it as the corner's view on the next run.
+set model $out_dir/${design}_$view.lib
+if {[llength $moves]} {
+    file delete -force $model
+    set model $work_dir/${design}_$view.lib
+}
+write_timing_model -library_name ${design}_$view -cell_name $design $model
+if {[llength $moves]} {
+    error "timing_view: $corner: [llength $moves] port edges move through an arc between two outputs, which the\
+        view leaves out ([join $moves {, }]); the view is in $model, and the measure in $report"
+}
+puts "timing_view: wrote $model, no port edge moves through an arc between two outputs ($timed_edges port edges\
+    timed, measure in [file tail $report])"
