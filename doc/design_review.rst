@@ -14,6 +14,9 @@ benches and looks for the causes that release 1.3 will fix was reviewed in
 the same way and gave DR-24 to DR-28. With it the fix of DR-22 changed: the
 patches are now applied to ``rtl/`` and ``tb/``, the bench lock is lifted
 while ``tb/`` changes, and ``tb/`` as it lands is locked for release 1.3.
+The plan of release 1.3, a full-layer respin of both levels for area and
+power with ``rtl/`` unchanged and ``tb/`` locked, was reviewed with the
+requirements, the project and its cause records, and gave DR-29 to DR-32.
 
 Tests are named as they are run. Slice bench cases run as ``tb/slice
 +test=NAME`` and top bench cases as ``+test=NAME``. Model runs are the
@@ -361,3 +364,52 @@ Findings
        are routed and extracted in their own build folders, and a figure
        from placement or the clock tree is marked as an estimate.
      - Each cause record in ``runs/`` names its trial run and stage
+   * - DR-29
+     - high
+     - The top's aims came from trials on the 1.1 netlist (e1, ae5). The
+       1.3 netlist laid out by the released flow (fa2) has 18,443 placed
+       cells, 1,073 hold cells and -2.0 ps of setup at SS in sign-off at
+       ``tx_rsp_ready``, where the flow reads +13.9 ps, because every top
+       stage reads the constraints before extraction and picks the port
+       budgets' reference register without the clock tree's wires.
+     - The route, finish and final rounds read the constraints again after
+       extraction and repair on that timing. The aims follow fa2 less e1's
+       savings (16,500 placed cells, 650 hold buffers, setup at least +15
+       ps), and the first routed build of the whole combination runs
+       sign-off's slack group before any further change.
+     - Flow against sign-off slack on the first 1.3 build and on the
+       release run; the aims table of the 1.3 release record
+   * - DR-30
+     - high
+     - Removing only the ECO's stage and configuration leaves the top
+       synthesized from the reversed copy with the 1.1 function, so the top's
+       configuration fails equivalence and the 1.2 bench, and the hand-off,
+       flat timing, clock-tree, SLVT, scan flush, four-state checks and the
+       top picture still read ``build/eco``.
+     - The top is synthesized from ``rtl/``, every step reads
+       ``build/top``, and the start, digest, fingerprint and ECO checks
+       leave the own checks with the stage. Release 1.2 builds from commit
+       a49976b.
+     - The clean-checkout release run of 1.3 with every own check on the
+       1.3 top; the own check list in the release record
+   * - DR-31
+     - medium
+     - The ``vdtlb_top`` rows of ``runs/signoff.csv`` are the 1.1 start's
+       (9,264 cells, no ``bench_cycles``). At 1.3 the top's configuration
+       runs the bench and has about 2,000 fewer buffers, so the record
+       check fails and the clean-checkout release run ends in SIGNOFF FAIL.
+     - The first complete 1.3 build is recorded at both levels and
+       committed, and the ``vdtlb_top_eco`` rows are removed, before the
+       release run.
+     - The release run's record check
+   * - DR-32
+     - medium
+     - The rail-end straps' routed trial (T4) rebuilt the slice at +8.3 ps
+       of hold at FF, under the +9 ps aim, because the slice's hold repair
+       kept only 8 ps, and the flat hold rests on the slice's worst path.
+       T4's SLVT share also fell from 18.3% to 6.9% for no known cause.
+     - The slice's hold repair keeps at least 10 ps, the SLVT change is
+       explained before release, and the first whole 1.3 build uses the
+       respun slice.
+     - Slice sign-off hold at FF and flat hold at FF in the release run;
+       the SLVT cause in the 1.3 slice record

@@ -157,6 +157,11 @@ final DEF                    before           after            released
 ``build/eco/final.def``      032065528dd19781 032065528dd19781 e6
 ============================ ================ ================ ==========
 
+After the search, release 1.3 removed the ECO stage of release 1.2 with
+``flow/eco/``, and the two hooks of the shape iterator went with it. The
+ECO's result above is therefore that of commit a49976b's sources. The
+top's stages were then rebuilt for 1.3 through the hooks.
+
 What was not searched or run
 ----------------------------
 
