@@ -48,6 +48,7 @@ def main():
     parser.add_argument("before", help="comparison.tsv of the hand-off timing check, earlier release")
     parser.add_argument("after", help="comparison.tsv of the hand-off timing check, later release")
     parser.add_argument("--names", nargs=2, default=["before", "after"])
+    parser.add_argument("--corners", default="ss,tt,ff", help="corners to print, such as ss,ff")
     args = parser.parse_args()
 
     before, before_ports = read(args.before)
@@ -60,7 +61,7 @@ def main():
     header = ["interface", "corner", "check", f"{args.names[0]} (ps)", f"{args.names[1]} (ps)", "change (ps)"]
     rows = []
     for name, _ in INTERFACES:
-        for corner in ("ss", "tt", "ff"):
+        for corner in args.corners.split(","):
             for direction in ("input", "output"):
                 for check in ("setup", "hold"):
                     key = (name, corner, direction, check)

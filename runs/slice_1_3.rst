@@ -194,16 +194,44 @@ and the flow keeps the all-cell repair, which gave the 1.3 figures above.
 A share that does not swing by thousands of cells between builds would
 need that option, through a hook in ``tools/``.
 
+The committed slice (s22)
+-------------------------
+
+The build above kept the routed repair's old trigger, hold under 0 ps, so
+its routed hold of +9.8 ps at FF went unrepaired, and only the other stages
+kept 10 ps. The committed flow runs the routed repair whenever hold is under
+the margin. Rebuilt from the clock tree stage, the routed repair added 494
+cells, mostly hold buffers, and lifted hold. This is the slice of the first
+whole 1.3 build, judged by a whole sign-off run with ``--record`` (s22,
+``signoff run signoff/vdtlb_slice.toml --record -j 8``, 7.4 minutes)::
+
+    SIGNOFF PASS vdtlb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============================== ====================== ======================
+figure                          build above            s22
+=============================== ====================== ======================
+placed cells                    26,776                 27,270
+cell area                       3,782.7 um2            3,820.5 um2
+setup, SS                       +15.3 ps               +16.1 ps
+hold, FF, func / shift          +10.3 ps               +12.0 ps
+IR drop, VDD / VSS              0.328% / 0.261%        0.328% / 0.262%
+power                           32.86 mW               32.88 mW
+SLVT share of the slice         12.74%                 12.51%
+clock insertion / skew, SS      173.7 / 35.4 ps        173.8 / 35.4 ps
+router violations, DRC          0, not run             0, 0 judged
+=============================== ====================== ======================
+
+The flow's own figures for s22 are +9.4 ps of setup at SS and +11.8 ps of
+hold at FF. Hold agrees with sign-off within 0.3 ps. Setup reads 6.7 ps
+worse in the flow, because the layout tool's extractor reads more
+capacitance than sign-off's (about 9% more on a clock leaf net of the top,
+seen in the top's first 1.3 build), so the flow is the more cautious of
+the two.
+
 What was not run
 ----------------
 
-- Only the sign-off groups listed above ran. DRC, LVS, equivalence, the RTL
-  and structure checks, gate-level simulation and the function checks were
-  not run on the 1.3 slice, and no whole sign-off run was made.
-- The top was not rebuilt on the 1.3 slice, so the top's floorplan check,
-  its flat timing and the flat hold with this slice are open. The SLVT share
-  of both levels uses the 1.2 top.
-- The hand-off timing check and the hand-off LEF check were not run on the
-  new views.
+- On the build above only the sign-off groups listed there ran. s22 ran
+  every group; the top on this slice is in the 1.3 release record.
 - Trials A, B and C ran only the layout stages, and their figures are the
   flow's own reports. No dynamic (vectored) IR drop was computed.
