@@ -36,6 +36,7 @@ s18   release run        SRAM gates   +16.4    0      +9.5      n/a        0    
 s19   release run        SRAM gates   +16.4    0      +9.5      n/a        0     3,794 um2    sources_1_2.rst
 s20   release run        SRAM gates   +16.4    0      +9.5      n/a        0     3,794 um2    sources_1_2.rst
 s21   release run        SRAM gates   +16.4    0      +9.5      n/a        0     3,794 um2    sources_1_2.rst
+s22   whole, recorded    SRAM gates   +16.1    0      +12.0     n/a        0     3,820 um2    slice_1_3.rst
 ===== ================== ============ ======== ====== ========= ========== ===== ============ ===============================
 
 "s.e." is the RTL with the fill and walk pin registers on a plain enable
@@ -81,6 +82,7 @@ e3    release run        routed (s18)     +26.7    0          +16.6    n/a      
 e4    release run        routed (s19)     +26.7    0          +16.6    n/a             0      3,061 um2            sources_1_2.rst
 e5    release, record    routed (s20)     +26.7    0          +16.6    n/a             0      3,061 um2            sources_1_2.rst
 e6    release run        routed (s21)     +26.7    0          +16.6    n/a             0      3,061 um2            sources_1_2.rst
+r24   whole, recorded    routed (s22)     +29.1    0          +12.6    n/a             0      2,998 um2            release_1_3.rst
 ===== ================== ================ ======== ========== ======== =============== ====== ==================== =====================
 
 The top's WNS at placement (t1 to t3) is the worst slice crossing against its
@@ -219,3 +221,27 @@ ir,slack,routing``). T0 to T3 keep the released placement and wiring, so
 their IR figures are estimates. The figures of every trial, and the side
 trials that the records name, are in the records.
 
+Release 1.3
+-----------
+
+b1 to b5 are the first builds of the 1.3 top in the make flow, before the
+slice was respun; b1 and b2 (on the 1.2 slice) decided the input buffers'
+hold at their pins, and the sign-off slack group on b2 and b4 found the
+difference between the flow's and sign-off's extraction. s22 and r24 are
+the first whole 1.3 build (the respun slice, the top with ``FAx1`` barred,
+edge repair off, input buffers at their pins and the constraints read after
+extraction): the slack group on both levels, then a whole run of each with
+``--record``. hb is a trial of the top from r24's placement with the delay
+cells HB1 and HB2 allowed for hold repair.
+
+======= ======= ======================================================== ================ ======= ====== ========== ============================
+run     level   change                                                   stage            WNS     hold   cells      record
+======= ======= ======================================================== ================ ======= ====== ========== ============================
+b1      top     1.3 flow, 1.2 slice, only moved buffers held             ECO round        -21.3   +17.7  16,249     release_1_3.rst
+b2      top     every input buffer held at its pin                       ECO round        +10.3   +10.0  15,759     release_1_3.rst
+b4      top     1.3 slice, routed hold repair to 12 ps                   ECO round        +29.0   +14.8  16,061     release_1_3.rst
+hb      top     r24 with HB1 and HB2 freed for hold repair               ECO round        +42.9   +14.4  16,158     release_1_3.rst
+======= ======= ======================================================== ================ ======= ====== ========== ============================
+
+Slack in this table is the flow's own. Sign-off read b2 at +19.8 / +7.7 ps
+and b4 at +30.4 / +14.5 ps (slack group).
