@@ -48,13 +48,25 @@ set hold_cell BUFx2_ASAP7_75t_R
 set buffer_delay 10.0
 set longest_chain 4
 
+# Flat timing counts the port budgets from the mean arrival of every register of both levels, which
+# sits about 7 ps later at FF than the reference register of this session, so an endpoint whose worst
+# path starts at an input port keeps 17 ps here for the aim of +9 ps flat. The first 1.3 build read
+# u_fill.incoming[84] at +15.9 ps here and +8.6 ps flat.
+set port_hold_margin 17.0
+
 set hold_ends {}
+set hold_targets {}
 foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-        -slack_max $hold_margin -sort_by_slack] {
+        -slack_max [expr {max($hold_margin, $port_hold_margin)}] -sort_by_slack] {
     set pin [get_full_name [get_property $path endpoint]]
     set slack [get_property $path slack]
-    if {![dict exists $hold_ends $pin]} {
+    set target $hold_margin
+    if {[get_property [get_property $path startpoint] is_port]} {
+        set target $port_hold_margin
+    }
+    if {$slack < $target && ![dict exists $hold_ends $pin]} {
         dict set hold_ends $pin $slack
+        dict set hold_targets $pin $target
     }
 }
 
@@ -75,11 +87,14 @@ foreach line [split [string trim [read $source]] \n] {
     if {![dict exists $hold_ends $pin] || $slack < [dict get $hold_ends $pin]} {
         dict set hold_ends $pin $slack
     }
+    if {![dict exists $hold_targets $pin]} {
+        dict set hold_targets $pin $hold_margin
+    }
     incr capture_ends
 }
 close $source
 puts "8_eco: $capture_ends capture endpoints under the margin"
-puts "8_eco: [dict size $hold_ends] endpoints under a hold margin of $hold_margin ps"
+puts "8_eco: [dict size $hold_ends] endpoints under a hold margin of $hold_margin ps ($port_hold_margin ps from input ports)"
 
 # PORT BUFFERS AT THE PINS
 # Placement takes a repair buffer on an input port net as that port's buffer, and some stand 50 to 100 um
@@ -131,7 +146,8 @@ if {[dict size $hold_ends] || [llength $far_ports]} {
     global_route -start_incremental
 
     dict for {pin slack} $hold_ends {
-        set count [expr {max(1, min($longest_chain, int(ceil(($hold_margin - $slack) / $buffer_delay))))}]
+        set target [dict get $hold_targets $pin]
+        set count [expr {max(1, min($longest_chain, int(ceil(($target - $slack) / $buffer_delay))))}]
         # The capture mode lists output ports too, whose buffer goes in front of the port.
         set load [get_pins -quiet $pin]
         if {![llength $load]} {
