@@ -6,13 +6,104 @@ eight instances of the hardened slice ``vdtlb_slice`` (``u_slice0`` to
 ``u_slice7``), and as the slice on its own. The ports and their function are
 in the interface specification.
 
-The figures below are those of release 1.2, the release run of the slice
-(s18) and of the top's ECO (e3) with SIGNOFF PASS, and of the project's own
-checks in the same run, unless a line names another run. Outside the
-section Release 1.2 they equal those of release 1.1 (slice s17, top r23)
-where a line does not say otherwise, since release 1.2 changes 14 spare
-cells and 30 nets of the top and nothing else. Run names are those of the
-run records.
+The figures below are those of release 1.3, the release run of the slice
+(s23) and of the top (r25) with SIGNOFF PASS, and of the project's own
+checks in the same run, unless a line names another run. Run names are
+those of the run records.
+
+Release 1.3
+-----------
+
+Release 1.3 rebuilds both levels from the 1.2 sources, for area and power.
+The function, the outline, the pin plan and pin order, the pin layers and
+blockage, the port budgets, the modes and the set of hand-off views are
+those of release 1.2. What chip integration sees change:
+
+- Pins. The hand-off LEF of the top equals that of release 1.2 pin for pin,
+  in name, layer, shape and place (``checks/lef_compare.py`` on the two
+  abstracts; the file lists the pins in another order). The floorplan check
+  holds every pin to ``flow/top/pin_plan.txt``, which did not change. The
+  slice's pins are unchanged too, and its abstract gains four M3
+  obstruction shapes of 0.09 by 0.017 um at its south edge, at the new
+  supply straps' vias.
+- Input pins. Every input port's first cell is a buffer within 20 um of
+  its pin (428 of them held there by placement), so the pin capacitance of
+  each input is that of one buffer input. No port has a second buffer.
+- Timing view. The top has no full adder, and its views are written as the
+  model writer gives them. The view step measures every port edge with and
+  without the arcs between two outputs and writes the measure beside each
+  view (``vdtlb_top_CORNER.arcs.rpt``); at 1.3 no edge moves.
+- Clock arrival. The mean arrival at the port registers is 366.3 ps at SS
+  (364.1 ps at 1.2), 284.1 ps at TT and 240.0 ps at FF, and the port
+  registers lie at most 15.9 ps from it (30.4 ps at 1.2). The chip's
+  registers on the block's ports follow the mean.
+- Port timing. The worst slack of each interface in the top's views, from
+  the hand-off timing check of each release run (``checks/port_timing_table.py``
+  on the ``comparison.tsv`` files of the 1.2 acceptance run and of the 1.3
+  release run, SS and FF). Every edge of every port passes in both.
+
+  ============== ====== ============ ======== ======== ===========
+  interface      corner check        1.2 (ps) 1.3 (ps) change (ps)
+  ============== ====== ============ ======== ======== ===========
+  receive DMA    SS     input setup  38.9     44.5     +5.6
+  receive DMA    SS     input hold   65.2     80.8     +15.6
+  receive DMA    SS     output setup 33.5     83.4     +49.9
+  receive DMA    SS     output hold  160.0    154.3    -5.7
+  receive DMA    FF     input setup  233.1    239.1    +6.0
+  receive DMA    FF     input hold   28.9     41.5     +12.6
+  receive DMA    FF     output setup 241.5    251.3    +9.7
+  receive DMA    FF     output hold  81.6     72.1     -9.5
+  transmit DMA   SS     input setup  25.2     31.3     +6.1
+  transmit DMA   SS     input hold   87.8     63.6     -24.2
+  transmit DMA   SS     output setup 54.3     44.0     -10.3
+  transmit DMA   SS     output hold  149.2    149.4    +0.2
+  transmit DMA   FF     input setup  228.5    227.5    -1.1
+  transmit DMA   FF     input hold   41.2     40.3     -0.9
+  transmit DMA   FF     output setup 241.7    248.9    +7.2
+  transmit DMA   FF     output hold  70.1     76.4     +6.2
+  fill           SS     input setup  43.9     40.6     -3.4
+  fill           SS     input hold   68.3     54.0     -14.3
+  fill           SS     output setup 108.9    120.7    +11.8
+  fill           SS     output hold  134.6    123.3    -11.3
+  fill           FF     input setup  179.7    189.6    +9.9
+  fill           FF     input hold   29.8     17.0     -12.8
+  fill           FF     output setup 254.1    236.6    -17.5
+  fill           FF     output hold  49.0     63.0     +14.0
+  invalidation   SS     input setup  27.3     34.0     +6.6
+  invalidation   SS     input hold   61.8     59.4     -2.3
+  invalidation   SS     output setup 33.8     31.8     -1.9
+  invalidation   SS     output hold  103.6    62.4     -41.2
+  invalidation   FF     input setup  167.6    165.6    -2.0
+  invalidation   FF     input hold   30.7     25.0     -5.7
+  invalidation   FF     output setup 198.5    181.6    -17.0
+  invalidation   FF     output hold  31.7     18.2     -13.5
+  AHB-Lite       SS     input setup  614.5    619.5    +5.0
+  AHB-Lite       SS     input hold   56.8     51.3     -5.5
+  AHB-Lite       SS     output setup 662.8    656.6    -6.2
+  AHB-Lite       SS     output hold  135.7    151.7    +16.0
+  AHB-Lite       FF     input setup  804.8    807.2    +2.4
+  AHB-Lite       FF     input hold   17.2     17.2     +0.0
+  AHB-Lite       FF     output setup 824.2    816.2    -8.0
+  AHB-Lite       FF     output hold  62.0     72.4     +10.3
+  reset and scan SS     input setup  739.1    762.6    +23.5
+  reset and scan SS     input hold   61.9     55.2     -6.7
+  reset and scan SS     output setup 59.4     47.3     -12.2
+  reset and scan SS     output hold  213.6    207.2    -6.4
+  reset and scan FF     input setup  861.3    867.3    +6.0
+  reset and scan FF     input hold   21.1     21.1     -0.0
+  reset and scan FF     output setup 223.9    229.2    +5.3
+  reset and scan FF     output hold  107.4    109.0    +1.6
+  ============== ====== ============ ======== ======== ===========
+
+- Power. A slice takes 32.88 mW on its workload, as in 1.2, and the block
+  274.9 mW (274.3 mW at 1.2). The IR drop figures below are those of 1.3.
+- Spare cells. Each slice and the top carry 300 spare cells in 20 groups
+  (``spare_NN_KIND_I``). A group holds two each of INVx2, BUFx2, NAND2x1
+  and NOR2x1, one each of AOI21, OAI21, AOI22 and OAI22, an AO22 that
+  serves as a 2:1 mux with one of the inverters, a flop without scan, all
+  in RVT, and its tie cell. All 280 gates and flops are free at both levels.
+  The 1.2 decode, which used 14 spares of the 1.1 top, is ordinary logic of
+  the 1.3 top.
 
 Release 1.2
 -----------
@@ -30,9 +121,9 @@ change:
   0x0FC) takes a bus error at each hole. The rule is in the interface
   specification, section AHB-Lite port.
 - Spare cells. The top's 300 spare cells are 280 gates and flops and the
-  20 groups' tie cells. 14 of the gates now carry the decode, 8 in group 18
+  20 groups' tie cells. 14 of the gates carried the decode, 8 in group 18
   and 6 in group 19, both in the centre channel below the front end
-  (``flow/eco/README.rst`` names each). 266 are left: 14 in each of the
+  (the ECO notes of commit a49976b name each). 266 were left: 14 in each of the
   other 18 groups, 6 in group 18 and 8 in group 19. The slice's spare cells
   are all free.
 - Views replaced. The top's GDS, netlist, SPEF, Liberty at SS, TT and FF,
@@ -195,15 +286,15 @@ The analysis runs at 0.7 V.
 =============== ===== ============================================ ===================== ===================== =======
 level           run   power (TT, sign-off workload)                worst drop, ``VDD``   worst drop, ``VSS``   limit
 =============== ===== ============================================ ===================== ===================== =======
-slice           s17   32.9 mW                                      0.49% (3.42 mV)       0.51% (3.56 mV)       1%
-top with slices r23   274.3 mW (263.1 mW in the slices, 11.2 mW    0.75% (5.26 mV, in    0.96% (6.72 mV, in    2%
+slice           s23   32.9 mW                                      0.33% (2.29 mV)       0.26% (1.84 mV)       1%
+top with slices r25   274.9 mW (263.1 mW in the slices, 11.9 mW    0.75% (5.26 mV, in    0.96% (6.73 mV, in    2%
                       of the top's own)                            ``u_slice6``)         ``u_slice0``)
 =============== ===== ============================================ ===================== ===================== =======
 
-Both rails carry the whole 274.3 mW of r23, about 392 mA at 0.7 V. Added up,
-the worst drops of the two levels come to 1.24% on ``VDD`` (0.49% and
-0.75%) and 1.47% on ``VSS`` (0.51% and 0.96%), within the 3%. At release
-1.0 these were 1.48% and 1.77%.
+Both rails carry the whole 274.9 mW of r25, about 393 mA at 0.7 V. Added up,
+the worst drops of the two levels come to 1.08% on ``VDD`` (0.33% and
+0.75%) and 1.22% on ``VSS`` (0.26% and 0.96%), within the 3%. At release
+1.2 these were 1.24% and 1.47%.
 
 Clocks
 ------
@@ -222,29 +313,28 @@ check on the current layout, one corner at a time.
 ============ ====== =================================================================================
 clock        corner insertion and skew (limits 590 and 100 ps)
 ============ ====== =================================================================================
-``clk_core`` SS     414.1 ps at 37,803 sinks, skew 77.7 ps (336.4 to 414.1 ps)
-``clk_core`` FF     267.6 ps at 37,803 sinks, skew 44.2 ps (223.4 to 267.6 ps)
-``clk_fab``  SS     123.9 ps at 97 sinks, skew 9.3 ps (114.6 to 123.9 ps)
-``clk_fab``  FF     69.8 ps at 97 sinks, skew 3.8 ps (66.0 to 69.8 ps)
+``clk_core`` SS     404.6 ps at 37,803 sinks, skew 63.1 ps (341.5 to 404.6 ps)
+``clk_core`` FF     263.5 ps at 37,803 sinks, skew 29.3 ps (234.1 to 263.5 ps)
+``clk_fab``  SS     126.1 ps at 97 sinks, skew 3.2 ps (122.9 to 126.1 ps)
+``clk_fab``  FF     73.5 ps at 97 sinks, skew 6.0 ps (67.6 to 73.5 ps)
 ============ ====== =================================================================================
 
-Of the ``clk_core`` insertion at SS, the top's tree takes 212.0 ps to the
-slice clock pins with 21.3 ps of skew across them, and the slice tree adds up
-to 188.0 ps with 32.9 ps of skew (same check). The top's own flops run from
-352.7 to 414.1 ps at SS against a mean slice flop arrival of 359.9 ps. The
-latest hang on leaf buffers that the tree builder put behind other leaves in
-the spine, which is why the skew grew from 34.0 ps at release 1.0.
+Of the ``clk_core`` insertion at SS, the top's tree takes 200.0 ps to the
+slice clock pins with 5.7 ps of skew across them, and the slice tree adds up
+to 184.9 ps with 37.6 ps of skew (same check). The top's own flops run from
+372.7 to 404.6 ps at SS against a mean slice flop arrival of 361.7 ps. The
+skew was 77.7 ps at release 1.2 and 34.0 ps at 1.0.
 
 Every port budget counts from the mean clock arrival at the block's port
 registers, and the DMA engines, the host interface unit and the AHB-Lite
 master must clock their own registers at that arrival, as seen from the
-block's clock pin. Sign-off r23 gives:
+block's clock pin. Sign-off r25 gives:
 
 ================ ========== ========== ========== ===================================
 clock            SS         TT         FF         port registers, largest offset from the mean
 ================ ========== ========== ========== ===================================
-``clk_core``     364.1 ps   283.0 ps   239.4 ps   30.4 ps at SS
-``clk_fab``      113.0 ps   81.4 ps    64.6 ps
+``clk_core``     366.3 ps   284.1 ps   240.0 ps   15.9 ps at SS
+``clk_fab``      115.4 ps   83.2 ps    66.0 ps
 ================ ========== ========== ========== ===================================
 
 Port timing
@@ -258,10 +348,13 @@ the pin to the next arrival. The minimum delays of 0 let an input change
 from the arrival on and ask no hold of the receiver beyond it.
 
 Sign-off's slack item gives the worst path of the block and the worst
-output. In r23 these are setup +26.7 ps at SS, from ``tx_rsp_ready`` into
-``u_tx_responses.out[36]``, and hold +16.6 ps at FF, a shift path inside
-``u_dispatch``. The slack of each port group below comes from the endpoint
-list of the r23 timing reports, setup at SS and hold at FF. An output figure
+output. In r25 these are setup +29.1 ps at SS, from ``inv_valid`` into
+``u_inv.state[0]``, and hold +13.5 ps at FF in func, from ``fill_pasid[13]``
+into ``u_fill.incoming[49]`` (+13.3 ps in capture, from ``rst_core_n`` into
+``u_core_reset.first_stage``). The worst slack of each interface in the 1.3 views
+is in the section Release 1.3. The slack of each port group below is that
+of releases 1.1 and 1.2, from the endpoint list of the r23 timing reports,
+setup at SS and hold at FF, and was not drawn up again for 1.3. An output figure
 is exact. An input figure is the worst endpoint whose worst path starts at
 that group. A path from the group that is not the worst at its endpoint is
 not listed, and it has at least the block's worst slack.
@@ -421,20 +514,16 @@ abstract without ``rx_req_va[3]`` must fail "pins present", one with that
 pin moved to M3 must fail "pin layers", and views whose clock-to-output arcs
 of ``rx_rsp_valid`` are scaled by 0.8 must fail the comparison.
 
-In the release run of 1.2 (logs in ``build/checks/handoff/``), both checks
-passed, and each fault case failed on the item it must. Every port of the
-view agrees with the block within -1.6 to +0.8 ps at SS and -1.7 to
-+1.1 ps at FF. At release 1.1 the view read ``rx_req_valid`` 10.2 ps better
-than the block at SS, over the bound of 10 ps, because the model writer
-drops the full adder's CON to SN arc, an arc between two outputs. The view
-step now times every port with and without those arcs and adds the
-difference to the setup or hold tables of the inputs that they reach
-(``rx_req_valid`` and ``tx_req_valid``, by up to 13.6 ps at SS), so
-``rx_req_valid`` reads 74.6 ps in the view against 74.5 ps in the block.
-No output is reached through such an arc. Since the release the check
-also compares the TT view and each data edge of each port. On the 1.2
-views every port edge agrees within -1.7 to +1.1 ps at SS, TT and FF. The
-views are
+In the release run of 1.3 (logs in ``build/checks/handoff/``), both
+checks passed, and each fault case failed on the item it must. Every port
+edge of the view agrees with the block within -2.0 to +1.1 ps at SS, -2.0
+to +1.3 ps at TT and -2.1 to +1.5 ps at FF, with no correction of the views.
+At release 1.1 the view read ``rx_req_valid`` 10.2 ps better than the block
+at SS, over the bound of 10 ps, because the model writer drops the full
+adder's CON to SN arc, an arc between two outputs, and release 1.2 corrected
+its views for it. The 1.3 top has no full adder, and the view step stops if
+any port edge moves through such an arc (``make view-step-fault`` shows it
+stopping on a top synthesized with the adder). The views are
 functional: they are written with ``scan_en`` and ``test_mode`` held at 0,
 so shift mode is not in them. ``scan_en``, ``test_mode``, ``rst_core_n`` and ``scan_in`` cannot be timed
 alike by any model, and the check lists them apart.

@@ -37,6 +37,7 @@ s19   release run        SRAM gates   +16.4    0      +9.5      n/a        0    
 s20   release run        SRAM gates   +16.4    0      +9.5      n/a        0     3,794 um2    sources_1_2.rst
 s21   release run        SRAM gates   +16.4    0      +9.5      n/a        0     3,794 um2    sources_1_2.rst
 s22   whole, recorded    SRAM gates   +16.1    0      +12.0     n/a        0     3,820 um2    slice_1_3.rst
+s23   release run        SRAM gates   +16.1    0      +12.0     n/a        0     3,820 um2    release_1_3.rst
 ===== ================== ============ ======== ====== ========= ========== ===== ============ ===============================
 
 "s.e." is the RTL with the fill and walk pin registers on a plain enable
@@ -83,6 +84,7 @@ e4    release run        routed (s19)     +26.7    0          +16.6    n/a      
 e5    release, record    routed (s20)     +26.7    0          +16.6    n/a             0      3,061 um2            sources_1_2.rst
 e6    release run        routed (s21)     +26.7    0          +16.6    n/a             0      3,061 um2            sources_1_2.rst
 r24   whole, recorded    routed (s22)     +29.1    0          +12.6    n/a             0      2,998 um2            release_1_3.rst
+r25   release run        routed (s23)     +29.1    0          +13.3    n/a             0      2,998 um2            release_1_3.rst
 ===== ================== ================ ======== ========== ======== =============== ====== ==================== =====================
 
 The top's WNS at placement (t1 to t3) is the worst slice crossing against its
@@ -231,8 +233,12 @@ difference between the flow's and sign-off's extraction. s22 and r24 are
 the first whole 1.3 build (the respun slice, the top with ``FAx1`` barred,
 edge repair off, input buffers at their pins and the constraints read after
 extraction): the slack group on both levels, then a whole run of each with
-``--record``. hb is a trial of the top from r24's placement with the delay
-cells HB1 and HB2 allowed for hold repair.
+``--record``. b6 is the top rebuilt from r24's finish stage with 17 ps of
+hold kept at endpoints reached from input ports, and s23 and r25 are the
+release run of commit 72e5d3d, whose final DEFs equal those of s22 and b6.
+hb and pw are trials of the top from r24's placement and clock tree: hb
+with the delay cells HB1 and HB2 allowed for hold repair, pw with a power
+recovery on the global routes.
 
 ======= ======= ======================================================== ================ ======= ====== ========== ============================
 run     level   change                                                   stage            WNS     hold   cells      record
@@ -241,7 +247,9 @@ b1      top     1.3 flow, 1.2 slice, only moved buffers held             ECO rou
 b2      top     every input buffer held at its pin                       ECO round        +10.3   +10.0  15,759     release_1_3.rst
 b4      top     1.3 slice, routed hold repair to 12 ps                   ECO round        +29.0   +14.8  16,061     release_1_3.rst
 hb      top     r24 with HB1 and HB2 freed for hold repair               ECO round        +42.9   +14.4  16,158     release_1_3.rst
+pw      top     r24 with power recovery on the global routes             ECO round        +29.9   +14.7  16,174     release_1_3.rst
+b6      top     r24, 17 ps of hold at endpoints from input ports         ECO round        +29.3   +14.8  15,932     release_1_3.rst
 ======= ======= ======================================================== ================ ======= ====== ========== ============================
 
-Slack in this table is the flow's own. Sign-off read b2 at +19.8 / +7.7 ps
-and b4 at +30.4 / +14.5 ps (slack group).
+Slack in this table is the flow's own. Sign-off read b2 at +19.8 / +7.7 ps,
+b4 at +30.4 / +14.5 ps and b6 at +29.1 / +13.3 ps (slack group).
