@@ -116,8 +116,8 @@ routed, extracted and taken through the ECO round::
 
 The ECO round of fa1 stopped. Its capture mode listed eight output ports
 (``inv_done_tag[0]`` to ``[7]``, hold -7.6 to +1.3 ps at FF) among the hold
-endpoints, and the round looks each endpoint up as a pin
-(``[ERROR STA-2200] get_property was given no object``).
+endpoints, and the round looks each endpoint up as a pin, which the layout
+tool refused with an error (Tools, section Log excerpts).
 ``flow/trials/8_eco_ports.tcl`` runs the released round with such a name
 looked up as a port, and fa1 finished with it (16 hold buffers, 12 of them
 in front of these outputs). The round of fa2 ran as released.

@@ -147,12 +147,9 @@ route (after the repair)       18.3%     6.9%      12.7%      11.4%
 The share is set in the route stage, by the setup repair on global routes
 (``5_route.tcl``, section REPAIR ON GLOBAL ROUTES), not by the grid. Once any
 end fails setup there, the repair sizes every cell of the slice together for
-slack and area, and the layout tool says so::
-
-    [INFO RSZ-0051] Resized 5746 instances: 1040 up, 0 up match, 247 down, 4459 VT        (s21)
-    [INFO RSZ-0051] Resized 8822 instances: 1586 up, 0 up match, 643 down, 6593 VT        (T4)
-    [INFO RSZ-0051] Resized 5775 instances: 925 up, 0 up match, 450 down, 4400 VT         (1.3)
-    [INFO RSZ-9969] Before detailed routing all cells are sized together, for slack and area, whichever ends fail: most of these are on paths that met.
+slack and area, and the layout tool's log says so (Tools, section Log
+excerpts). It resized 5,746 cells in s21, 8,822 in T4 and 5,775 in the 1.3
+build, of them 4,459, 6,593 and 4,400 to another Vt.
 
 From the clock tree DEF to the routed DEF, the threshold swaps of that one
 repair went as follows:
@@ -186,7 +183,8 @@ share is an outcome of where this sizing starts, not of the grid.
 
 Trial C checks the cause. It takes the clock tree database of the 1.3
 build and runs the route stage with the repair on global routes limited to
-the cells of failing paths (the layout tool's ``-few_cells``). The repair
+the cells of failing paths (an option of the layout tool, named in Tools,
+section Log excerpts). The repair
 then resized 53 cells, 26 of them to another Vt, the share stayed at 11.4%,
 and the stage ended at +9.0 ps of setup and +9.2 ps of hold on its own
 extraction (+9.2 and +9.9 ps in the 1.3 build). Trial C was not signed off,

@@ -102,9 +102,10 @@ Outside the files that this change may touch, three places remain:
 - ``tb/slice/README.rst`` (line 153) gives the simulator's command line, with
   its name and its options ``--build-threads`` and ``--top-module``. The
   testbench folder is locked for release 1.3.
-- The record Full adder arc in the top's timing view quotes the message
-  STA-2200 (``get_property was given no object``). Its text is in the layout
-  tool's program and not in OpenROAD's, so it is the layout tool's message.
+- The record Full adder arc in the top's timing view quoted an error
+  message whose text is in the layout tool's program and not in OpenROAD's.
+  With release 1.3 the quote moved to Tools, section Log excerpts, and so
+  did the slice record's excerpts of the repair log.
 - ``README.md``, section What is closed and what is open, still names
   ``-max_skew``, ``-max_slew`` and ``-for_timing`` as open, which this change
   closes.
