@@ -14,7 +14,9 @@ to its slice. It is built in ASAP7.
 clean clone of commit 72e5d3d rebuilt both levels from the sources and gave
 SIGNOFF PASS with `signoff run --release` on the slice (s23) and on the top
 (r25), with every own check passing (43 passed, 0 failed, each fault case failing
-as it must), in 64 minutes. Release 1.3 is a
+as it must), in 64 minutes. Later commits change only documents, the top
+picture (drawn from the same layout) and the digest file of the release
+run's final DEFs. Release 1.3 is a
 full-layer respin of both levels for area and power. The function, the
 testbench, the outline, the pins, the port budgets and the limits are those
 of release 1.2. The top is synthesized without the full adder, whose arc
