@@ -235,7 +235,7 @@ edge repair off, input buffers at their pins and the constraints read after
 extraction): the slack group on both levels, then a whole run of each with
 ``--record``. b6 is the top rebuilt from r24's finish stage with 17 ps of
 hold kept at endpoints reached from input ports, and s23 and r25 are the
-release run of commit 72e5d3d, whose final DEFs equal those of s22 and b6.
+release run of commit ff3cfee, whose final DEFs equal those of s22 and b6.
 hb and pw are trials of the top from r24's placement and clock tree: hb
 with the delay cells HB1 and HB2 allowed for hold repair, pw with a power
 recovery on the global routes.

@@ -14,7 +14,7 @@ What changed
   in all three Vt. The view step writes each timing view as the model writer
   gives it and stops if any port edge moves through an arc between two
   outputs. The 1.2 correction of the views is gone (Full adder arc in the
-  top's timing view; ``runs/view_step_1_3.rst``).
+  top's timing view; View step of the top for release 1.3).
 - The layout tool's repair of edges near the slices is off from the end of
   placement. The placement stage moves the only buffer of each input net
   to its pin when it stands more than 20 um away, and holds every such
@@ -32,7 +32,7 @@ What changed
 - The top's clock tree keeps the 1.1 balance against the slice views. The
   40 ps skew aim was withdrawn, and no tree change was tried.
 - Every option of the layout tool that OpenROAD's commands lack is called
-  through a hook in ``tools/`` (``runs/tools_rule_1_3.rst``).
+  through a hook in ``tools/`` (Layout tool's own words out of the flow).
 - Spare cells stay at both levels, 300 each (1.1% of the slice's placed
   cells, 1.9% of the top's), all free.
 - ``make signoff`` builds the slice and the respun top and signs them off
@@ -45,9 +45,9 @@ First whole build
 -----------------
 
 The first build of the whole combination (the respun slice s22 and the top
-r24, commit 84a7acb's flow at 8 threads) ran sign-off's slack group on both
+r24, commit bbaaba2's flow at 8 threads) ran sign-off's slack group on both
 levels before any further change, then a whole run of each level with
-``--record`` (commit e24bb85 holds the figures). Aims beside the limits:
+``--record`` (commit 6b7a9f2 holds the figures). Aims beside the limits:
 
 ==================================== ================ ============================= =====================
 figure                               aim              first whole build (s22, r24)  met
@@ -113,7 +113,7 @@ mean over the top's registers and the slice views' clock pins. At FF the
 first sits about 7 ps later, so a path from an input port reads about 7 ps
 worse flat (``u_fill.incoming[84]``: +15.9 ps in the top's final round,
 +8.6 ps flat). The final round now keeps 17 ps of hold at an endpoint whose
-worst path starts at an input port, and 12 ps elsewhere (commit 72e5d3d).
+worst path starts at an input port, and 12 ps elsewhere (commit ff3cfee).
 In the rebuilt top (b6) it put one BUFx2 in front of five
 ``u_fill.incoming`` flops and ``u_ahb.held_data[10]``, besides the usual one
 at ``u_core_reset.first_stage``::
@@ -224,9 +224,9 @@ Worst paths of the release run::
 Release run
 -----------
 
-``make signoff THREADS=8 SIGNOFF_JOBS=8`` in a clean clone of commit 72e5d3d
+``make signoff THREADS=8 SIGNOFF_JOBS=8`` in a clean clone of commit ff3cfee
 built both levels to GDS and the hand-off views, signed them off with
-``--release`` and ran the own checks, in 63.7 minutes beside a CI trial::
+``--release`` and ran the own checks, in 64.4 minutes beside a CI trial::
 
     SIGNOFF PASS vdtlb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS vdtlb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
@@ -245,8 +245,10 @@ flushes, both four-state checks, the hand-off checks (view minus block
 -2.1 to +1.5 ps at SS, TT and FF, no correction) and ``view-step-fault``.
 
 A CI trial (``bash .ci/run``) in another clean clone of the same commit,
-with an empty HOME and ``THREADS=3``, gave 23 passed, 0 failed in 28
-minutes.
+with an empty HOME and ``THREADS=3``, gave 23 passed, 0 failed in 27
+minutes. The same tree had been run once before under a commit whose
+message was then reworded, with the same verdicts, figures and final DEFs
+(63.7 minutes, and 28 minutes for its CI trial).
 
 The aims against the release run:
 

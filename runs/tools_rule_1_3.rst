@@ -27,7 +27,7 @@ OpenROAD (``openroad -no_init``, version 26Q2, not the layout tool):
   the modules load. The procedures that the project defines in these files
   and in ``tools/layout_hooks.tcl`` count as known, and so do
   ``at_mean_arrival`` and ``mean_clock_arrival``, which the sign-off's SDC
-  helper defines for the constraints.
+  procedures define for the constraints.
 - An option is known when the usage that ``help CMD`` prints lists it. An
   option that is not listed is passed alone to the command in the empty
   session, and is a finding when the command answers with STA-0562 (not a

@@ -11,7 +11,7 @@ to its slice. It is built in ASAP7.
 ![Routed top level: eight slices in two rows around the spine](doc/images/top_final.png)
 
 **Release 1.3, signed off.** `make signoff THREADS=8 SIGNOFF_JOBS=8` in a
-clean clone of commit 72e5d3d rebuilt both levels from the sources and gave
+clean clone of commit ff3cfee rebuilt both levels from the sources and gave
 SIGNOFF PASS with `signoff run --release` on the slice (s23) and on the top
 (r25), with every own check passing (43 passed, 0 failed, each fault case failing
 as it must), in 64 minutes. Later commits change only documents, the top
@@ -27,7 +27,7 @@ budgets on the extracted clock tree. The slice feeds its rail ends with
 short M5 straps and keeps 10 ps of hold
 ([runs/release_1_3.rst](runs/release_1_3.rst)). The first whole build of
 this combination (slice s22, top r24) was recorded before the release run
-(commit e24bb85). The figures below come from the release run (slice s23,
+(commit 6b7a9f2). The figures below come from the release run (slice s23,
 top r25) and the own checks of that run, unless the last column says
 otherwise. The runs are in [runs/](runs/README.rst).
 
@@ -131,7 +131,7 @@ caught of 30 over all modules and of 20 in control logic.
 
 Closed:
 - Release 1.3 with SIGNOFF PASS at both levels and every own check passing
-  (release run of commit 72e5d3d, s23 and r25; final DEF digests in
+  (release run of commit ff3cfee, s23 and r25; final DEF digests in
   `runs/release_1_3.sha256`), and the first whole build recorded before it
   (s22, r24).
 - The fixes of the 1.3 plan: the full adder barred with the views written
@@ -183,7 +183,7 @@ sign-off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: the installed tools, sign-off function checks of the slice and of the top, the top bench's cycle budget and 1.2 message list, the slice flow through global placement with equivalence, early sign-off of both levels, the SRAM gate and SRAM clock checks, and the project's floorplan, scan, reset and walk-order checks, each with its fault case; ends with `N passed, N failed` (23 passed, 0 failed in 28 minutes in a clean clone of commit 72e5d3d with an empty HOME and `THREADS=3`, beside the release run; the top's function run takes 19 minutes of it) |
+| `bash .ci/run` | the test command: the installed tools, sign-off function checks of the slice and of the top, the top bench's cycle budget and 1.2 message list, the slice flow through global placement with equivalence, early sign-off of both levels, the SRAM gate and SRAM clock checks, and the project's floorplan, scan, reset and walk-order checks, each with its fault case; ends with `N passed, N failed` (23 passed, 0 failed in 27 minutes in a clean clone of commit ff3cfee with an empty HOME and `THREADS=3`, beside the release run; the top's function run takes 19 minutes of it) |
 | `make handoff` | the slice and the top to GDS with the slice's LEF and Liberty views, then the hand-off folders `build/handoff/vdtlb_slice/` and `build/handoff/vdtlb_top/` (GDS, LEF, SS/TT/FF Liberty, netlist, SPEF, func and shift SDC and the top's capture SDC, database and DEF; [flow/top/README.rst](flow/top/README.rst#hand-off-views)) |
 | `make handoff-check handoff-check-fault` | the hand-off LEF read into a fresh floorplan, and the top's Liberty timed in a wrapper against the top's own timing, each with a broken copy that must fail |
 | `make signoff` | `make handoff`, then a whole sign-off run with `--release` (nothing may be pending) of the slice and of the top, and the project's own checks (`make own-checks`, each verdict in `build/checks/verdicts.txt`), each with its fault cases; `THREADS` sets the layout's threads and `SIGNOFF_JOBS` the sign-off's. The release runs at `THREADS=8` |
