@@ -1,13 +1,19 @@
 #!/usr/bin/env python3
 import argparse
+import pathlib
 import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
-# Cells are coloured by the first rule that matches their instance name. Fill, decap and taps are drawn
-# dim, so the rows show where the spine and the centre channel are.
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import cell_growth  # noqa: E402
+
+# Synthesized cells are coloured by the unit that their instance name names, and cells that the layout
+# added by their class in checks/cell_growth.py, so the legend gives that script's count for each class.
+# Fill, decap and taps are drawn dim, so the rows show where the spine and the centre channel are.
+SYNTHESIZED = ("kept as synthesized", "scan twins", "resized by repair")
 UNITS = [
     ("dispatch", r"^u_dispatch\.", "#ff4040"),
     ("rx path", r"^u_rx_", "#ffa500"),
@@ -16,14 +22,19 @@ UNITS = [
     ("invalidation", r"^u_inv\.", "#40e0e0"),
     ("registers", r"^u_registers\.", "#4080ff"),
     ("AHB", r"^u_ahb\.", "#c060ff"),
-    ("clock tree", r"^(clkbuf|clkload)", "#ffffff"),
-    ("hold buffers", r"^(eco_)?hold\d", "#ff60c0"),
-    ("port buffers", r"^(input|output)\d", "#a0ffa0"),
-    ("repair buffers", r"^(rebuffer|split|load_slew|max_length|max_cap|gain|clone)\d", "#8c8c8c"),
-    ("slice crossings", r"^(spine|return)_(root|trunk|tap|repeater)\d", "#e0e0a0"),
-    ("spare cells in use", r"(?!)", "#00ffff"),
-    ("spare cells", r"^spare_\d", "#ff8000"),
     ("other logic", r"", "#7a5c3a"),
+]
+CLASSES = [
+    ("clock tree", "#ffffff"),
+    ("hold buffers", "#ff60c0"),
+    ("port buffers", "#a0ffa0"),
+    ("timing repair", "#8c8c8c"),
+    ("slice crossing repeaters", "#e0e0a0"),
+    ("spare cells in use", "#00ffff"),
+    ("spare cells", "#ff8000"),
+    ("scan lockup", "#ff0000"),
+    ("tie cells", "#606060"),
+    ("other", "#5050a0"),
 ]
 ROWS_COLOUR = "#262626"
 SLICE_COLOUR = "#8a8a8a"
@@ -130,6 +141,7 @@ def colour(value):
 def main():
     parser = argparse.ArgumentParser(description="Picture of the routed top: slices, units of the spine and pins.")
     parser.add_argument("placed", help="final DEF of the top")
+    parser.add_argument("--synth", required=True, help="synthesized netlist of the top, for the classes")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and slice LEF files")
     parser.add_argument("--out", required=True, help="PNG file")
     parser.add_argument("--width", type=int, default=1300, help="picture width in pixels")
@@ -146,13 +158,23 @@ def main():
                 used_spares.add(line.split()[0])
         if not used_spares:
             fail(f"{arguments.spare_record} lists no used spare cell")
-    used_index = next(index for index, (label, _, _) in enumerate(UNITS) if label == "spare cells in use")
-
     macros = read_lefs(arguments.lef)
     die, cells, ports = read_def(arguments.placed)
     missing = sorted({master for _, master, *_ in cells if master not in macros or macros[master]["size"] is None})
     if missing:
         fail(f"no LEF view for {len(missing)} masters, such as {', '.join(missing[:4])}")
+
+    # CLASSES
+    growth_macros = cell_growth.read_lefs(arguments.lef)
+    components, growth_ports, nets = cell_growth.read_def(arguments.placed)
+    kinds = cell_growth.classify(cell_growth.read_netlist(arguments.synth),
+                                 cell_growth.Layout(components, growth_ports, nets, growth_macros))
+    unknown = sorted({kind for kind in kinds.values()} - set(SYNTHESIZED) - {label for label, _ in CLASSES}
+                     - {"slices", "taps and endcaps", "fill and decap", "spare cells"})
+    if unknown:
+        fail(f"no colour for the classes {', '.join(unknown)}")
+    keys = [(label, fill) for label, _, fill in UNITS] + CLASSES
+    class_index = {label: len(UNITS) + index for index, (label, _) in enumerate(CLASSES)}
 
     # GEOMETRY
     layout = db.Layout()
@@ -162,9 +184,9 @@ def main():
     layer_slices = layout.layer(2, 0)
     layer_pins = layout.layer(3, 0)
     layer_labels = layout.layer(4, 0)
-    unit_layers = [layout.layer(10 + index, 0) for index in range(len(UNITS))]
+    unit_layers = [layout.layer(10 + index, 0) for index in range(len(keys))]
     unit_rules = [re.compile(pattern) for _, pattern, _ in UNITS]
-    counts = [0] * len(UNITS)
+    counts = [0] * len(keys)
 
     for name, master, x, y, orient in cells:
         macro = macros[master]
@@ -182,10 +204,14 @@ def main():
         elif macro["class"].startswith(("CORE SPACER", "CORE WELLTAP", "ENDCAP")):
             top.shapes(layer_rows).insert(box)
         else:
+            if name not in kinds:
+                fail(f"{name} has no class")
             if name in used_spares:
-                index = used_index
-            else:
+                index = class_index["spare cells in use"]
+            elif kinds[name] in SYNTHESIZED:
                 index = next(index for index, rule in enumerate(unit_rules) if rule.search(name))
+            else:
+                index = class_index[kinds[name]]
             top.shapes(unit_layers[index]).insert(box)
             counts[index] += 1
     for x, y in ports:
@@ -198,9 +224,11 @@ def main():
     key_y = die_bottom - 0.45 * LEGEND_HEIGHT * (die_top - die_bottom)
     columns = 6
     step = die_width / columns
-    for index, (label, _, _) in enumerate(UNITS):
-        key_x = die_left + (index % columns) * step + 0.02 * die_width
-        row_y = key_y - (index // columns) * 3.0 * key_size
+    shown = [index for index, count in enumerate(counts) if count > 0]
+    for position, index in enumerate(shown):
+        label = keys[index][0].replace("slice crossing repeaters", "crossing repeaters")
+        key_x = die_left + (position % columns) * step + 0.02 * die_width
+        row_y = key_y - (position // columns) * 3.0 * key_size
         top.shapes(unit_layers[index]).insert(db.DBox(key_x, row_y, key_x + 2 * key_size, row_y + 2 * key_size))
         text = db.DText(f"{label} ({counts[index]:,})", db.DTrans(db.DVector(key_x + 3 * key_size, row_y + key_size)))
         text.valign = db.VAlign.VAlignCenter
@@ -228,7 +256,7 @@ def main():
 
     show(layer_rows, ROWS_COLOUR, ROWS_COLOUR)
     show(layer_slices, "#000000", SLICE_COLOUR, solid=False, width=2)
-    for layer, (_, _, fill) in zip(unit_layers, UNITS):
+    for layer, (_, fill) in zip(unit_layers, keys):
         show(layer, fill, fill)
     show(layer_pins, PIN_COLOUR, PIN_COLOUR)
     show(layer_labels, "#ffffff", "#ffffff", width=0)
@@ -240,6 +268,8 @@ def main():
     view.save_image_with_options(arguments.out, arguments.width, height, 0, 1, 0, target, False)
     print(f"top image: {arguments.out}, {arguments.width} x {height} pixels, {len(cells):,} components, "
           f"{len(ports)} ports")
+    for (label, _), count in zip(keys, counts):
+        print(f"  {label:<26} {count:>8,}")
 
 
 if __name__ == "__main__":
