@@ -301,7 +301,7 @@ layout-images:
 	@mkdir -p $(MEASURE_BUILD)/images
 	IMAGE_DEF=build/slice/final.def IMAGE_RESOLUTION=0.18 IMAGE_OUT=doc/images/slice_final.png \
 		$(IMAGE_DRAW) > $(MEASURE_BUILD)/images/slice.log 2>&1
-	python3 checks/top_image.py $(TOP_BUILD)/final.def --lef $(IMAGE_CELL_LEFS) build/slice/vdtlb_slice.lef \
+	python3 checks/top_image.py $(TOP_BUILD)/final.def --synth $(TOP_BUILD)/synth.v --lef $(IMAGE_CELL_LEFS) build/slice/vdtlb_slice.lef \
 		--width 1400 --out doc/images/top_final.png \
 		> $(MEASURE_BUILD)/images/top.log 2>&1
 
