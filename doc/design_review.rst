@@ -17,6 +17,11 @@ while ``tb/`` changes, and ``tb/`` as it lands is locked for release 1.3.
 The plan of release 1.3, a full-layer respin of both levels for area and
 power with ``rtl/`` unchanged and ``tb/`` locked, was reviewed with the
 requirements, the project and its cause records, and gave DR-29 to DR-32.
+The plan for the bench of the faster grade and for release 1.4, a 1.3 GHz
+grade (769 ps) from the same sources, was reviewed with the requirements,
+the draft limits of the grade and the project as released at 1.3, and gave
+DR-33 to DR-37. DR-33 and DR-34 are covered by the bench as it lands for
+release 1.4, and DR-35 to DR-37 will be covered at release 1.4.
 
 Tests are named as they are run. Slice bench cases run as ``tb/slice
 +test=NAME`` and top bench cases as ``+test=NAME``. Model runs are the
@@ -413,3 +418,73 @@ Findings
        respun slice.
      - Slice sign-off hold at FF and flat hold at FF in the release run;
        the SLVT cause in the 1.3 slice record
+   * - DR-33
+     - high
+     - With the pseudo-LRU touch a cycle late, a lookup of way 2 at t in a
+       full 4 KB set (tree 000) and the write at t+1 of a fill probed at
+       t-1 into way 0 land in the wrong order. The specification gives 001
+       then 111 and the next victim D, the late touch 110 then 011 and the
+       victim B, so a later overflow keeps the wrong page. A probe at t+2
+       reads the tree at the edge where the late touch lands and evicts the
+       page just used.
+     - Every reader of the tree sees the touch as if it had landed at the
+       lookup's S1 edge, the probe two cycles later included, and a fill
+       write between the lookup and its touch takes effect after it, so
+       the order of S0 cycles holds.
+     - ``tb/slice +test=set_sweep``: the order cases at its end, in the 4
+       KB, 2 MB and victim banks and the 1 GB entries, with the counts of
+       each run's ``HAZARD`` lines. The slice holds one fill at a time, so
+       the next probe comes two cycles after the write at the earliest;
+       the cases probe then, after a lookup in the cycle before.
+   * - DR-34
+     - high
+     - The top bench has 12,768 core cycles left of its 290,000. A further
+       touch order or second eviction in every 4 KB set costs one fill per
+       set (2,048 fills, about 6,100 cycles at the fill port), and at 769
+       ps the fabric-clock register accesses were expected to take about
+       8% more core cycles, so the bench job could not land without
+       dropping a test.
+     - The allowance is measured at both periods first, survivors are
+       answered cheapest first, a survivor whose test does not fit is
+       listed with its cost, slice-level cases go in the slice bench, and
+       the budget rises only with a measured speed-up of the simulation.
+     - ``make bench-budget`` and ``make bench-budget-fast`` (0.833 and
+       0.769 ns); the tallies of every draw in the record Top bench
+       mutants
+   * - DR-35
+     - high
+     - The grade's draft limits scaled the port budgets with the period
+       (277 and 305 ps, 416 and 388 ps). An input delay is the sender's
+       clock-to-pin time, and the senders keep the insertion that the 590
+       ps cap matches. The 1.3 views' port slacks become -33 to -23 ps at
+       769 ps, and the scaled budgets would hide 23 to 34 ps of that.
+     - The grade keeps the budgets in ps: 300 and 330 ps at the DMA
+       ports, 450 and 420 ps at the fill and invalidation ports, 1.0 ns at
+       AHB-Lite.
+     - Release 1.4: ``signoff validate`` on the grade's limits and the
+       port budgets in the grade's sign-off
+   * - DR-36
+     - high
+     - The held address, write bit and data from the fabric to the core
+       are bounded at 1.6 ns because the access copy takes them two core
+       cycles (1,666 ps) after the request. At 769 ps two cycles are 1,538
+       ps, so a way mask or CTRL write could take an index or data that
+       has not settled while sign-off passes on the bound.
+     - Every constraint whose reason rests on the core period is set from
+       the grade's period, and this bound falls under two cycles at 1.3
+       GHz (1.45 ns, for example).
+     - Release 1.4: the crossing bound in the grade's constraints with its
+       reason, and the register tests of the bench at 769 ps
+   * - DR-37
+     - medium
+     - A fallback for the dispatch path kept the slice number of each
+       request buffer entry in a register written with the entry. A
+       request into an empty buffer is dispatched in the next cycle, so the
+       hash would sit behind the input budget (the DMA inputs have +55.9 ps
+       at 833 ps and -8 ps at 769 ps before the hash), and a hash a cycle
+       later makes every uncontended response 8 cycles late.
+     - The fallback computes the next values of each response credit
+       counter ahead, so the grant only selects one. The slice number
+       register is dropped from the plan.
+     - Release 1.4: a routed trial of the dispatch group at 769 ps, and
+       the bench's latency checks
