@@ -353,16 +353,40 @@ Mutant 96 lets ``iv_start`` reload the descriptor and restart the step
 control while a walk is in progress. The top sends ``iv_start`` to a slice
 only after ``st_walk_done`` of the walk before, the model stops the run on an
 earlier one, and the specification gives it no outcome, so no test can catch
-it. We proved the two versions equal with Yosys (``read_slang``) and sby, on
-copies of ``vdtlb_slice_walk.sv`` in the build folder in which only
-``accept`` differs. Both take the same inputs. ``s1_last`` follows the
-taking of step 255 by a cycle, steps are taken only when wanted, and
-``iv_start`` comes only while no walk is active, counted from an
-``iv_start`` to the cycle after its ``s1_last``. k-induction passes at depth
-4, with the step control registers alike and the active walk equal to
-``in_progress`` or ``s1_last``. Without the rule BMC fails on the outputs at
-step 3, and a cover reaches a second walk accepted after a whole first walk
-(step 259).
+it. We proved the two versions equal with Yosys (``read_slang``) and sby.
+Two copies of ``vdtlb_slice_walk``, the second with ``iv_start`` alone as
+``accept``, take the same inputs. ``s1_last`` follows the taking of step 255
+by a cycle, steps are taken only when wanted, and ``iv_start`` comes only
+while no walk is active, counted from an ``iv_start`` to the cycle after its
+``s1_last``. Every output is equal in every cycle. k-induction passes at
+depth 4 in under a second, with the step control registers alike, the active
+walk equal to ``in_progress`` or ``s1_last``, and at most 256 steps. Without
+the rule and the invariants, BMC fails on the descriptor at step 3. A cover
+reaches a second walk accepted after a whole first walk (step 259, about
+104 s).
+
+The check is in ``tests/formal/slice_mutant_96/``, and ``make
+formal-mutant-96`` runs it in ``build/formal/slice_mutant_96/`` on a mutant
+copy that ``tests/cases/slice_mutant_96.patch`` makes from ``rtl/``. A task
+that ends otherwise than listed, or takes more than 15 minutes, fails the
+target.
+
+===== ======= ======== ====================================================
+part  task    expected check
+===== ======= ======== ====================================================
+walk  prove   PASS     k-induction at depth 4 with the invariants
+walk  cover   PASS     the cover of a second walk after a whole first walk
+walk  neg     FAIL     BMC at depth 6 without the top's rule
+===== ======= ======== ====================================================
+
+The target passed three times, in 1 min 46 s to 1 min 52 s, nearly all of
+it in the cover. We made it fail three ways and then restored the files.
+With the patch cut to the new module name, so that both copies are the
+original, the neg task ends in PASS. It also ends in PASS when it takes the
+proof's mode, depth and sources. With the time limit cut to 20 s, the cover
+is stopped and gives no result. What was not proved by machine is the join: that the
+mutant of the netlist is this change to ``accept``, and that the top keeps
+the rule.
 
 ``make formal-mutant-106`` and ``make formal-mutant-98`` were run again on
 the unchanged RTL: 7 of 7 and 6 of 6 tasks ended as listed, in 2 min 28 s

@@ -51,3 +51,28 @@ formal-mutant-98:
 		else echo "FAIL $$file $$task: '$$result', expected $$expect"; status=1; fi; \
 	done; \
 	exit $$status
+
+FORMAL_96_SOURCE := tests/formal/slice_mutant_96
+FORMAL_96_BUILD := build/formal/slice_mutant_96
+FORMAL_96_RTL := rtl/vdtlb_pkg.sv rtl/vdtlb_slice_walk.sv
+
+.PHONY: formal-mutant-96
+
+# SLICE MUTANT 96
+# The mutant copy of the walk unit is made from the RTL by a patch. Each task must end as listed: the
+# proof and cover pass, and the control task, which drops the top's rule on iv_start, fails.
+formal-mutant-96:
+	@rm -rf $(FORMAL_96_BUILD)
+	@mkdir -p $(FORMAL_96_BUILD)
+	@cp $(FORMAL_96_RTL) $(FORMAL_96_SOURCE)/*.sv $(FORMAL_96_SOURCE)/*.sby $(FORMAL_96_BUILD)/
+	@cp rtl/vdtlb_slice_walk.sv $(FORMAL_96_BUILD)/vdtlb_slice_walk_m96.sv
+	@cd $(FORMAL_96_BUILD) && patch -s -p0 < $(CURDIR)/tests/cases/slice_mutant_96.patch
+	@status=0; \
+	for run in walk:prove:PASS walk:cover:PASS walk:neg:FAIL; do \
+		file=$${run%%:*}; rest=$${run#*:}; task=$${rest%%:*}; expect=$${rest#*:}; \
+		(cd $(FORMAL_96_BUILD) && timeout 900 sby -f $$file.sby $$task > $${file}_$$task.log 2>&1); \
+		result=$$(grep -o 'DONE (\(PASS\|FAIL\|ERROR\|UNKNOWN\|TIMEOUT\)' $(FORMAL_96_BUILD)/$${file}_$$task.log | tail -1 | cut -c7-); \
+		if [ "$$result" = "$$expect" ]; then echo "PASS $$file $$task: $$result as expected"; \
+		else echo "FAIL $$file $$task: '$$result', expected $$expect"; status=1; fi; \
+	done; \
+	exit $$status
