@@ -44,7 +44,7 @@ signoff-top:
 OWN_CHECKS := floorplan-check $(FLOORPLAN_FAULTS) xcheck xcheck-fault xcheck-netlist xcheck-netlist-fault \
 	order-check order-check-fault slice-equivalence flat-timing clock-tree slvt-share slvt-share-fault \
 	flat-timing-fault-no-spef flat-timing-fault clock-tree-fault scan-flush-slice scan-flush-top scan-flush-fault \
-	handoff-lef-check handoff-lef-check-fault handoff-timing-check handoff-timing-check-fault view-step-fault formal-mutant-106 \
+	handoff-lef-check handoff-lef-check-fault handoff-timing-check handoff-timing-check-fault view-step-fault formal-mutant-106 formal-mutant-96 \
 	formal-mutant-98 sram-gate-check sram-gate-check-fault sram-clock-check-fault bench-budget bench-budget-fault \
 	bench-messages bench-messages-fault
 OWN_CHECK_SETTINGS := FLOORPLAN_TOP_DEF=$(TOP_BUILD)/final.def XCHECK_NETLIST=$(TOP_BUILD)/vdtlb_top.v \
