@@ -501,3 +501,66 @@ bench-messages-fault:
 	@grep 'no longer reports "watchdog: test' $(BENCH_FAULTS)/messages.log || \
 		{ echo "FAIL $@: the removed message was not named"; exit 1; }
 	@echo "PASS $@"
+
+# The sign-off's bench binary runs its twelve runs again at the 1.3 GHz period, each from the command line
+# that the sign-off wrote, with the period replaced. Every run must pass and all must fit the budget.
+BENCH_FAST_BUILD ?= $(CHECKS_BUILD)/bench_fast
+BENCH_FAST_PERIOD := 0.769
+
+.PHONY: bench-budget-fast bench-budget-fast-fault
+
+bench-budget-fast:
+	@rm -rf $(BENCH_FAST_BUILD)
+	@mkdir -p $(BENCH_FAST_BUILD)
+	@ls $(BENCH_FOLDER)/run.*.log.cmd > /dev/null 2>&1 || { echo "FAIL $@: no run command lines in $(BENCH_FOLDER)"; exit 1; }
+	@for command in $(BENCH_FOLDER)/run.*.log.cmd; do \
+		log=$(BENCH_FAST_BUILD)/$$(basename "$$command" .cmd); \
+		bash -c "$$(sed -E 's/ \+period_ns=[0-9.]+//g; s/$$/ +period_ns=$(BENCH_FAST_PERIOD)/' "$$command")" > "$$log" 2>&1; \
+	done
+	@python3 checks/bench_budget.py $(BENCH_FAST_BUILD) --passed
+
+# One run of a copy of the command lines asks for a test that does not exist, so it fails, and the check
+# must name it.
+bench-budget-fast-fault:
+	@rm -rf $(BENCH_FAULTS)/fast_input $(BENCH_FAULTS)/fast
+	@mkdir -p $(BENCH_FAULTS)/fast_input
+	@cp $(BENCH_FOLDER)/run.*.log.cmd $(BENCH_FAULTS)/fast_input/
+	@sed -i 's/ +test=reset_fab / +test=reset_fab_absent /' '$(BENCH_FAULTS)/fast_input/run.test=reset_fab,seed=8.log.cmd'
+	@grep -q 'reset_fab_absent' '$(BENCH_FAULTS)/fast_input/run.test=reset_fab,seed=8.log.cmd' || \
+		{ echo "FAIL $@: no reset_fab run to break in $(BENCH_FOLDER)"; exit 1; }
+	@if $(MAKE) --no-print-directory bench-budget-fast BENCH_FOLDER=$(BENCH_FAULTS)/fast_input \
+		BENCH_FAST_BUILD=$(BENCH_FAULTS)/fast > $(BENCH_FAULTS)/fast.log 2>&1; then \
+		echo "FAIL $@: the check passed a run that failed"; exit 1; fi
+	@grep 'test=reset_fab,seed=8: does not end with BENCH PASS' $(BENCH_FAULTS)/fast.log || \
+		{ echo "FAIL $@: the failed run was not named"; exit 1; }
+	@echo "PASS $@"
+
+# PSEUDO-LRU SWEEP CHECK
+# With +plru_fault, which the sign-off never passes, the sweep counts slice 0 set 0 from the pages of
+# slice 4 set 0, whose evictions the models have not yet taken. Every response stays right, so the run
+# must fail on that count alone, and pass without the plusarg.
+PLRU_FAULT_BUILD := $(CHECKS_BUILD)/plru_fault
+PLRU_FAULT_RUN := --top vdtlb_top_tb +test=pages +seed=4
+
+define top_bench_files
+python3 -c 'import json; design = json.load(open("design.json")); print(*design["files"], *design["bench"]["files"], sep="\n")' && \
+	printf '%s\n' $(foreach cell,$(ORDER_CELLS),-v $(cell))
+endef
+
+.PHONY: plru-check-fault
+
+plru-check-fault:
+	@rm -rf $(PLRU_FAULT_BUILD)
+	@mkdir -p $(PLRU_FAULT_BUILD)
+	@{ $(top_bench_files); } > $(PLRU_FAULT_BUILD)/files.f
+	@if ! $(POPPY_SIM) -f $(PLRU_FAULT_BUILD)/files.f $(PLRU_FAULT_RUN) > $(PLRU_FAULT_BUILD)/clean.log 2>&1 || \
+		! grep -q '^BENCH PASS$$' $(PLRU_FAULT_BUILD)/clean.log; then \
+		echo "FAIL $@: the run without the fault does not pass, so the case proves nothing"; exit 1; fi
+	@if $(POPPY_SIM) -f $(PLRU_FAULT_BUILD)/files.f $(PLRU_FAULT_RUN) +plru_fault > $(PLRU_FAULT_BUILD)/fault.log 2>&1; then \
+		echo "FAIL $@: the run passed with the fault"; exit 1; fi
+	@grep -E '^ERROR at |^BENCH' $(PLRU_FAULT_BUILD)/fault.log | head -n 5
+	@grep -q '^ERROR at .*: pseudo-LRU sweep, slice 0 set 0: 0 pages evicted for good, expected 1$$' $(PLRU_FAULT_BUILD)/fault.log || \
+		{ echo "FAIL $@: the run failed, but not on the sweep's count"; exit 1; }
+	@if grep '^ERROR at ' $(PLRU_FAULT_BUILD)/fault.log | grep -qv ': pseudo-LRU sweep, slice [0-9]* set [0-9]*: '; then \
+		echo "FAIL $@: a response or another check failed as well"; exit 1; fi
+	@echo "PASS $@"
