@@ -8,6 +8,7 @@ import sys
 BUDGET_CYCLES = 290_000
 CYCLES_LINE = re.compile(r"^FIGURE cycles (.*)$", re.M)
 WALLTIME = re.compile(r"walltime ([0-9.]+) s")
+VERDICT = re.compile(r"^BENCH (PASS|FAIL)$", re.M)
 
 
 # Run names as the sign-off gives them: the plusargs of a run without their
@@ -17,8 +18,11 @@ def run_names(design):
     return [",".join(word[1:] if word.startswith("+") else word for word in entry.split()) for entry in plusargs]
 
 
-def read_run(path):
+def read_run(path, passed):
     text = path.read_text(errors="replace")
+    verdicts = VERDICT.findall(text)
+    if passed and verdicts[-1:] != ["PASS"]:
+        return None, None, "does not end with BENCH PASS"
     found = CYCLES_LINE.findall(text)
     if not found:
         return None, None, "no FIGURE cycles line"
@@ -36,6 +40,7 @@ def main():
     parser.add_argument("folder", help="bench folder of a sign-off run (OUT/bench)")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--budget", type=int, default=BUDGET_CYCLES)
+    parser.add_argument("--passed", action="store_true", help="every run must end with BENCH PASS")
     arguments = parser.parse_args()
 
     folder = pathlib.Path(arguments.folder)
@@ -58,7 +63,7 @@ def main():
             problems.append(f"{name}: no log {path.name}")
             print(f"{name:<64} {'missing':>9} {'-':>8}")
             continue
-        cycles, seconds, problem = read_run(path)
+        cycles, seconds, problem = read_run(path, arguments.passed)
         if problem:
             problems.append(f"{name}: {problem}")
             print(f"{name:<64} {'-':>9} {'-':>8}")

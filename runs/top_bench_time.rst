@@ -179,3 +179,191 @@ The watchdog of ``pages`` stays at 100,000 cycles, so the run now ends
 3,722 cycles below it, instead of about twice its length as for the other
 runs. A further case in ``pages`` would need a higher limit there, or a
 run with more room, such as ``hold`` or ``reset_handshake``.
+
+DMA port hazards for the 1.3 GHz grade
+--------------------------------------
+
+The bench must also pass at ``+period_ns=0.769`` and still fit the 290,000
+core cycles there. Before this change the twelve runs took 277,232 cycles
+at 0.833 ns and 277,866 at 0.769 ns, which leaves 12,134 cycles at 0.769 ns
+for everything that the faster grade adds. These cases were given 2,000 of
+them.
+
+Reach of the hazard cases
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Monitors on the DMA ports count, in every run, how often each case below is
+reached, and each run ends with one ``HAZARD`` line per case. They read the
+ports only and draw no random numbers, so they changed no run's cycles. P is
+``rx`` or ``tx``.
+
+=========================== ==================================================
+case                        reached at an edge where
+=========================== ==================================================
+``c_P_ready_low_N``         a response is taken after ``rsp_ready`` was low for
+                            exactly N edges (1, 2 or 3) while it was valid
+``c_P_ready_toggle``        ``rsp_ready`` has changed at four edges in a row
+                            with a response valid throughout
+``c_P_ready_drop_at_valid`` a new response is first valid and ``rsp_ready``,
+                            high at the edge before, is low
+``d_P_eight_slices``        the port has taken a request at each of the last
+                            eight edges, for eight different slices
+``d_both_eight_slices``     both ports end such a run at the same edge
+``d_both_one_slice``        both ports take a request for the same slice
+=========================== ==================================================
+
+The runs as released reach them as follows at 0.833 ns. At 0.769 ns the
+counts differ, but the same cases are reached, and again no run reaches
+``d_both_eight_slices``.
+
+======================== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+case                     wl 1  ra 2  hd 3  pg 4  rg 5  rh 6  rc 7  rf 8  rb 9  rn 10 rn 11 rc 12
+======================== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+c_rx_ready_low_1         0     0     186   0     281   55    371   0     158   609   439   343
+c_rx_ready_low_2         0     0     46    0     99    46    177   0     63    295   184   153
+c_rx_ready_low_3         0     0     20    0     35    15    78    0     30    136   89    84
+c_rx_ready_toggle        0     0     37    0     53    15    79    0     32    120   74    83
+c_rx_ready_drop_at_valid 0     0     255   0     438   132   717   0     285   1167  764   708
+c_tx_ready_low_1         0     0     184   0     152   57    259   0     219   463   340   467
+c_tx_ready_low_2         0     0     43    0     31    38    143   0     87    213   157   154
+c_tx_ready_low_3         0     0     15    0     3     16    71    0     45    104   71    64
+c_tx_ready_toggle        0     0     25    0     10    13    51    0     48    95    60    94
+c_tx_ready_drop_at_valid 0     0     250   0     180   139   514   0     388   912   618   716
+d_rx_eight_slices        11    21    0     0     0     0     0     7     0     0     1     0
+d_tx_eight_slices        4     12    0     0     0     0     0     3     0     0     0     0
+d_both_eight_slices      0     0     0     0     0     0     0     0     0     0     0     0
+d_both_one_slice         665   1123  4     30    84    7     162   317   67    156   217   180
+======================== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+The columns are the runs in the order of ``design.json``: workload, race,
+hold, pages, registers, reset_handshake, reset_core (seed 7), reset_fab,
+reset_both, random (seeds 10 and 11) and reset_core (seed 12).
+
+Every case of ready against responses is reached on both ports in eight
+runs. There the existing checks already judge what the case puts at risk.
+``check_response`` compares each response taken with the translation table
+and with the request at the head of that port's queue, so a lost, repeated
+or reordered response fails on its tag, as the response order rule of the
+interface requires. A response withdrawn or changed while it waits fails at
+the next edge, an extra response fails as one with no request outstanding,
+and a missing one fails when ``quiesce`` finds the port not drained. No case
+was added for them.
+
+Each port alone sweeps all eight slices in workload, race and reset_fab, and
+the two ports meet on one slice at one edge in every run. Both ports never
+swept the slices together, though. The only latency check was on RX alone
+(alternating slices in ``pages``), and no check looked at which port waits
+when the two meet.
+
+New cases
+~~~~~~~~~
+
+Two cases follow the last register check of ``reset_fab``. A core reset
+starts them, after which one 4 KB and one 2 MB page with random permissions
+are installed in every slice. The slice models then predict every response,
+and ``exact_check`` compares each one in full. About a third of the lookups
+go to pages that are not installed and must miss. Neither case runs a fill
+beside its lookups, so the order in which the ports reach a slice changes no
+response.
+
+- **Eight slices from both ports.** Each port sends 16 lookups, two rounds of
+  the eight slices, with TX four slices ahead of RX. Both ports must take
+  them on 16 consecutive edges, starting at the same edge, and every response
+  must come 7 cycles after its request was taken. Each port's lookup count
+  must grow by 16, and the monitor must have seen both ports end an
+  eight-slice run at one edge.
+- **One slice from both ports.** Every 3 cycles both ports send a lookup for
+  the same slice, two rounds over the eight slices, so each meeting stands
+  alone. Both lookups of a pair must be taken at one edge, one answered after
+  7 cycles and the other after 8. At the second meeting on a slice, the port
+  that waited at the first must not wait again. The monitor must count all
+  16 pairs.
+
+Each case fails when its traffic misses its pattern. We showed that in the
+simulator, on copies of the bench and of the RTL. With each pair sent to two
+slices and each port's lookups sent two to a slice, the cases failed on
+"the ports never took all eight slices on the same edges" and "0 of 16
+pairs were taken at one edge". With the grant left on RX after every
+meeting, they failed on "port 1 waited at both meetings". With four response
+credits in place of ten, they failed on latencies of 11 cycles and gaps of
+five edges between acceptances.
+
+The cases add 774 core cycles to ``reset_fab`` at 0.833 ns and 768 at
+0.769 ns. In the simulator the core reset, the fills and their STATUS reads
+take about 135 cycles and the two cases about 80. The rest is the register
+check at the end of the test. That check was skipped before, because
+nothing had changed since the test's last one.
+
+Cycles
+~~~~~~
+
+Both columns come from the sign-off's Verilator binary. The 0.833 ns
+column is ``signoff run signoff/vdtlb_top.toml --only design,bench -j 1
+--out build/so_bench`` (all twelve runs passed). The 0.769 ns column is
+``make bench-budget-fast BENCH_FOLDER=build/so_bench/bench``, which passed
+too. Only ``reset_fab`` changed, at both periods.
+
+================================= ========= ========= ========= =========
+run                               0.833 ns  0.833 ns  0.769 ns  0.769 ns
+                                  before    after     before    after
+================================= ========= ========= ========= =========
+workload, seed 1                  10,288    10,288    10,244    10,244
+race, seed 2                      30,726    30,726    30,862    30,862
+hold, seed 3                      39,079    39,079    38,531    38,531
+pages, seed 4                     96,278    96,278    96,566    96,566
+registers, seed 5                 12,108    12,108    12,145    12,145
+reset_handshake, seed 6           38,962    38,962    38,974    38,974
+reset_core, seed 7                9,642     9,642     9,596     9,596
+reset_fab, seed 8                 3,992     4,766     4,033     4,801
+reset_both, seed 9                7,371     7,371     7,355     7,355
+random, seed 10                   9,504     9,504     10,007    10,007
+random, seed 11                   9,644     9,644     9,932     9,932
+reset_core, seed 12               9,638     9,638     9,621     9,621
+total                             277,232   278,006   277,866   278,634
+================================= ========= ========= ========= =========
+
+After the change the counts of the table above are unchanged except in
+``reset_fab``. At 0.833 ns that run now reaches ``d_rx_eight_slices`` 16
+times, ``d_tx_eight_slices`` 12, ``d_both_eight_slices`` 9 and
+``d_both_one_slice`` 333 times. This leaves 11,366 of the 12,134 cycles at
+0.769 ns for the rest of the faster grade.
+
+Checks that must be seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Message of exact_check.** We broke one bit of the victim bank's PA in a
+copy of the RTL and ran ``+test=pages +seed=4``. The simulator printed the
+message as written, for example ``sweep, evictions: slice 1 va eaa334b36
+... the model gives hit 1 pa 9b5f163efd ...``. Verilator printed its format,
+which was a concatenation of two literals, as one decimal number of about
+300 digits. The ``where`` text and the bare field values followed it, with
+nothing between them (``...517476sweep, evictions162985030454 975370``). The
+message is now joined from two formatted strings, and ``where`` is passed as
+``exact check, WHERE``. The text that ``checks/bench_messages.py`` looks for
+is unchanged. Both simulators now print ``exact check, sweep, evictions:
+slice 1 va eaa334b36 ...`` for the same broken bit, Verilator from a build
+made as the sign-off makes it. The post-miss text of ``fill_ahead_of_walk`` is built from
+concatenated literals in the same way and still prints as a number in
+Verilator.
+
+**Pseudo-LRU sweep.** ``+plru_fault``, which the sign-off never passes, makes
+``plru_results`` count slice 0 set 0 from the pages of slice 4 set 0. The
+models have not yet taken that set's evictions, so none of its pages is
+gone. ``make plru-check-fault`` runs ``+test=pages +seed=4`` in the
+simulator with and without the plusarg, in 8 s. It passes only if the plain
+run passes and the faulted one fails on "pseudo-LRU sweep, slice 0 set 0: 0
+pages evicted for good, expected 1" with no other error. It passed. It
+failed with the bench as released, which has no plusarg ("the run passed
+with the fault"). It also failed on the RTL copy with the broken victim
+bit, whose plain run fails.
+
+**Budget at 0.769 ns.** ``make bench-budget-fast`` runs the twelve command
+lines of the sign-off's bench folder again with ``+period_ns=0.769``, in
+``build/checks/bench_fast``. It then runs ``checks/bench_budget.py
+--passed``, which also fails a run whose last verdict is not ``BENCH PASS``.
+``make bench-budget-fast-fault`` gives the check a copy of those command
+lines in which ``reset_fab`` asks for a test that does not exist. It passed,
+because the check failed on "test=reset_fab,seed=8: does not end with BENCH
+PASS". With the budget lowered to 278,633 by hand, ``checks/bench_budget.py``
+failed on the clean 0.769 ns folder with "278,634 core cycles, over the
+budget of 278,633".
