@@ -46,7 +46,7 @@ OWN_CHECKS := floorplan-check $(FLOORPLAN_FAULTS) xcheck xcheck-fault xcheck-net
 	flat-timing-fault-no-spef flat-timing-fault clock-tree-fault scan-flush-slice scan-flush-top scan-flush-fault \
 	handoff-lef-check handoff-lef-check-fault handoff-timing-check handoff-timing-check-fault view-step-fault formal-mutant-106 formal-mutant-96 \
 	formal-mutant-98 sram-gate-check sram-gate-check-fault sram-clock-check-fault bench-budget bench-budget-fault \
-	bench-messages bench-messages-fault
+	bench-messages bench-messages-fault bench-budget-fast bench-budget-fast-fault plru-check-fault
 OWN_CHECK_SETTINGS := FLOORPLAN_TOP_DEF=$(TOP_BUILD)/final.def XCHECK_NETLIST=$(TOP_BUILD)/vdtlb_top.v \
 	XCHECK_PACKAGE=rtl/vdtlb_pkg.sv
 VERDICTS := $(CHECKS_BUILD)/verdicts.txt
