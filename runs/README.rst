@@ -38,6 +38,7 @@ s20   release run        SRAM gates   +16.4    0      +9.5      n/a        0    
 s21   release run        SRAM gates   +16.4    0      +9.5      n/a        0     3,794 um2    sources_1_2.rst
 s22   whole, recorded    SRAM gates   +16.1    0      +12.0     n/a        0     3,820 um2    slice_1_3.rst
 s23   release run        SRAM gates   +16.1    0      +12.0     n/a        0     3,820 um2    release_1_3.rst
+s24   release run        SRAM gates   +16.1    0      +12.0     n/a        0     3,820 um2    bench_1_4.rst
 ===== ================== ============ ======== ====== ========= ========== ===== ============ ===============================
 
 "s.e." is the RTL with the fill and walk pin registers on a plain enable
@@ -85,6 +86,7 @@ e5    release, record    routed (s20)     +26.7    0          +16.6    n/a      
 e6    release run        routed (s21)     +26.7    0          +16.6    n/a             0      3,061 um2            sources_1_2.rst
 r24   whole, recorded    routed (s22)     +29.1    0          +12.6    n/a             0      2,998 um2            release_1_3.rst
 r25   release run        routed (s23)     +29.1    0          +13.3    n/a             0      2,998 um2            release_1_3.rst
+r26   release run        routed (s24)     +29.1    0          +13.3    n/a             0      2,998 um2            bench_1_4.rst
 ===== ================== ================ ======== ========== ======== =============== ====== ==================== =====================
 
 The top's WNS at placement (t1 to t3) is the worst slice crossing against its
@@ -253,3 +255,12 @@ b6      top     r24, 17 ps of hold at endpoints from input ports         ECO rou
 
 Slack in this table is the flow's own. Sign-off read b2 at +19.8 / +7.7 ps,
 b4 at +30.4 / +14.5 ps and b6 at +29.1 / +13.3 ps (slack group).
+
+Bench for the 1.3 GHz grade
+---------------------------
+
+s24 and r26 are the sign-off of the bench that release 1.4 will be judged
+by, run on the 1.3 layouts rebuilt from the same sources in a clean clone
+of commit cb077b3. Their final DEFs equal those of s23 and r25 byte for
+byte. The mutant draws and bench runs of that job are in bench_1_4.rst,
+top_mutants.rst and slice_mutants.rst.

@@ -14,9 +14,7 @@ to its slice. It is built in ASAP7.
 clean clone of commit ff3cfee rebuilt both levels from the sources and gave
 SIGNOFF PASS with `signoff run --release` on the slice (s23) and on the top
 (r25), with every own check passing (43 passed, 0 failed, each fault case failing
-as it must), in 64 minutes. Later commits change only documents, the top
-picture (drawn from the same layout) and the digest file of the release
-run's final DEFs. Release 1.3 is a
+as it must), in 64 minutes. Release 1.3 is a
 full-layer respin of both levels for area and power. The function, the
 testbench, the outline, the pins, the port budgets and the limits are those
 of release 1.2. The top is synthesized without the full adder, whose arc
@@ -30,6 +28,20 @@ this combination (slice s22, top r24) was recorded before the release run
 (commit 6b7a9f2). The figures below come from the release run (slice s23,
 top r25) and the own checks of that run, unless the last column says
 otherwise. The runs are in [runs/](runs/README.rst).
+
+**Bench for the 1.3 GHz grade.** The testbenches of both levels were then
+extended for release 1.4, a 1.3 GHz grade (769 ps) that will be judged by
+them: cases for the mutant survivors of the sign-off's draws, the timing
+cases that a faster pipeline leans on, and the top bench's cycle budget at
+both periods ([runs/bench_1_4.rst](runs/bench_1_4.rst)). `rtl/`, the
+constraints, the flow and the layouts are those of release 1.3.
+`make signoff THREADS=8 SIGNOFF_JOBS=8` in a clean clone of commit cb077b3
+rebuilt both layouts with final DEFs equal to `runs/release_1_3.sha256` and
+gave SIGNOFF PASS with `--release` on the slice (s24) and on the top (r26),
+with every own check passing (47 passed, 0 failed), in 106 minutes. The
+layouts' figures are those of s23 and r25. Between ff3cfee and cb077b3 only
+the testbenches, their own checks, documents and the top picture's legend
+changed, and the commits after cb077b3 change documents only.
 
 Earlier releases are built from their own commits, with the same command:
 release 1.2 (the metal-only ECO on the 1.1 top, slice s18 and ECO e3) from
@@ -114,22 +126,33 @@ than sign-off's.
 
 ## Bench
 
-The testbench is that of commit a49976b, locked for 1.3. Mutant figures are
-caught of 30 over all modules and of 20 in control logic.
+The testbench is that of commit cb077b3, which release 1.4 will be judged
+by. Mutant figures are caught of 30 over all modules and of 20 in control
+logic. Each draw takes the same mutants on any bench, and every mutant that
+the 1.3 bench caught is still caught.
 
 | bench | figure | from |
 |---|---|---|
-| slice, default draw | 30, 19 (106 survives, proved to change no output) | slice sign-off (s23) |
-| slice lines / branches | 354 / 130 of 354 / 130 | slice sign-off (s23) |
-| top, default draw | 30, 20 | top sign-off (r25) |
-| top, seeds 2 and 3 | 27, 16 and 26, 15 | [runs/top_mutants.rst](runs/top_mutants.rst) |
-| top, `--seed 1` | 24, 15, under the bar of 26 | same |
-| top lines / branches | 741 of 745 (99.46%) / 263 of 265 (99.25%) | top sign-off (r25) |
-| top core cycles, twelve runs (budget 290,000) | 277,232 | `make bench-budget` on r25 |
+| slice, default draw | 30, 19 (106 survives, proved to change no output) | slice sign-off (s24) |
+| slice, seeds 1, 2 and 3 | 30, 19; 30, 18; 30, 20 | [runs/slice_mutants.rst](runs/slice_mutants.rst) |
+| slice lines / branches | 354 / 130 of 354 / 130 | slice sign-off (s24) |
+| slice core cycles, twelve runs | 305,534 at 0.833 and 0.769 ns (298,549 at 1.3) | same |
+| top, default draw | 30, 20 | top sign-off (r26) |
+| top, seeds 1, 2, 3 and 4 | 27, 19; 29, 18; 27, 16; 28, 20 (1.3 bench: 24, 15; 28, 17; 26, 15; 25, 20) | [runs/top_mutants.rst](runs/top_mutants.rst) |
+| top lines / branches | 741 of 745 (99.46%) / 263 of 265 (99.25%) | top sign-off (r26) |
+| top core cycles, twelve runs (budget 290,000) | 282,904 at 0.833 ns, 283,521 at 0.769 ns (1.3: 277,232 and 277,866) | `make bench-budget bench-budget-fast` on r26 |
 
 ## What is closed and what is open
 
 Closed:
+- The bench for the 1.3 GHz grade (commit cb077b3): every mutant draw of
+  both levels passes both bars, the DR-33 order cases run in every bank of
+  the slice bench, the DMA port cases of both ports at the end of the top's
+  `reset_fab`, each bench prints how often each timing case is reached, the
+  top bench fits 290,000 cycles at 0.833 and 0.769 ns (`make bench-budget
+  bench-budget-fast`), the pseudo-LRU sweep's own check was seen to fail by
+  itself (`make plru-check-fault`), and the sign-off with the new bench
+  (s24, r26) passes on the unchanged 1.3 layouts.
 - Release 1.3 with SIGNOFF PASS at both levels and every own check passing
   (release run of commit ff3cfee, s23 and r25; final DEF digests in
   `runs/release_1_3.sha256`), and the first whole build recorded before it
@@ -154,9 +177,18 @@ Closed:
   [runs/rtl_freeze.rst](runs/rtl_freeze.rst).
 
 Open:
-- The top's `--seed 1` mutant draw catches 24 of 30 on the locked bench,
-  under the sign-off's bar of 26, and its survivors were not analysed. The
-  default, seed-2 and seed-3 draws pass their bars.
+- Top mutant survivors without a case (record Top bench mutants, section
+  Bench for the 1.3 GHz grade): seed 1's 14 (a case expected one more wait
+  state than the design gives and was taken out) and 15 (a count of the
+  cycles blocked against one in three would catch it at no cost in cycles,
+  not written); seed 3's 19 and seed 4's 30 and 4, whose cases fit the
+  6,479 cycles left (about 1,400, 2,400 and 5,800) but were not written;
+  seed 3's 26 and 30, whose general case needs about 36,000 cycles. The
+  others change no output by our reading of the RTL, and only slice mutant
+  96 has a proof of that.
+- The top bench's generated C++ more than doubled (45.7 to 107.8 MB in its
+  largest file), because Verilator unrolls the new cases' loops over slices
+  and entries, so each build of the bench takes about ten minutes longer.
 - Aims missed at 1.3 (release record): 840 hold buffers at the top against
   650, and the top's power 0.6 mW over 1.2. The slice takes 434 more hold
   buffers than at 1.2 for its 10 ps margin.
@@ -167,8 +199,6 @@ Open:
   top's 12 ps margin covers.
 - DRC at each level is the sign-off tool's sample of windows (48 of 238 at
   the slice, 442 of 2,208 at the top); the draws of 1.2 covered about 40%.
-- The slice bench's notes (`tb/slice/README.rst`) name the simulator's
-  command line, and `tb/` is locked for 1.3.
 - Flat timing runs in the layout tool, whose port reference register
   differs from the open tool's, so the flat figures are not comparable with
   the r14 ones in the run records ([tools/README.rst](tools/README.rst)).
@@ -183,7 +213,7 @@ sign-off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: the installed tools, sign-off function checks of the slice and of the top, the top bench's cycle budget and 1.2 message list, the slice flow through global placement with equivalence, early sign-off of both levels, the SRAM gate and SRAM clock checks, and the project's floorplan, scan, reset and walk-order checks, each with its fault case; ends with `N passed, N failed` (23 passed, 0 failed in 27 minutes in a clean clone of commit ff3cfee with an empty HOME and `THREADS=3`, beside the release run; the top's function run takes 19 minutes of it) |
+| `bash .ci/run` | the test command: the installed tools, sign-off function checks of the slice and of the top, the top bench's cycle budget at 0.833 and 0.769 ns and the 1.2 message list, the pseudo-LRU sweep's fault case, the slice flow through global placement with equivalence, early sign-off of both levels, the SRAM gate and SRAM clock checks, and the project's floorplan, scan, reset and walk-order checks, each with its fault case; ends with `N passed, N failed` (26 passed, 0 failed in 62 minutes in a clean clone of commit cb077b3 with an empty HOME and `THREADS=3`, beside the release run; the top's function run takes 52 minutes of it, 19 at 1.3, because the top bench now takes far longer to build) |
 | `make handoff` | the slice and the top to GDS with the slice's LEF and Liberty views, then the hand-off folders `build/handoff/vdtlb_slice/` and `build/handoff/vdtlb_top/` (GDS, LEF, SS/TT/FF Liberty, netlist, SPEF, func and shift SDC and the top's capture SDC, database and DEF; [flow/top/README.rst](flow/top/README.rst#hand-off-views)) |
 | `make handoff-check handoff-check-fault` | the hand-off LEF read into a fresh floorplan, and the top's Liberty timed in a wrapper against the top's own timing, each with a broken copy that must fail |
 | `make signoff` | `make handoff`, then a whole sign-off run with `--release` (nothing may be pending) of the slice and of the top, and the project's own checks (`make own-checks`, each verdict in `build/checks/verdicts.txt`), each with its fault cases; `THREADS` sets the layout's threads and `SIGNOFF_JOBS` the sign-off's. The release runs at `THREADS=8` |
