@@ -2,6 +2,7 @@ set corners {SS FF}
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/hold_margins.tcl
 
 read_db $build_dir/7_finish.odb
 set ::clock_tree_built 1
@@ -35,35 +36,21 @@ set_propagated_clock [all_clocks]
 report_stage_timing 8_eco_before
 
 # HOLD ENDPOINTS
-# Routed repair can leave an endpoint a few ps short of hold. Each endpoint under the margin gets a
-# chain of hold buffers in front of its own pin, so no other load of the net is delayed. A BUFx2 in
-# RVT adds 10 to 12 ps at FF in front of one flop, and the chain is sized at 10 ps a buffer.
-# The margin of 12 ps covers the difference between this extraction and sign-off's, which read the
-# fill port inputs 2.3 to 2.5 ps worse at FF, and the release's aim of +9 ps in sign-off.
-set hold_margin 12.0
-if {[info exists env(TOP_ECO_HOLD_MARGIN)] && $env(TOP_ECO_HOLD_MARGIN) ne ""} {
-    set hold_margin $env(TOP_ECO_HOLD_MARGIN)
-}
+# Routed repair can leave an endpoint a few ps short of hold. Each endpoint under the target of its worst
+# path (hold_margins.tcl) gets a chain of hold buffers in front of its own pin, so no other load of the net
+# is delayed. A BUFx2 in RVT adds 10 to 12 ps at FF in front of one flop, and the chain is sized at 10 ps a
+# buffer.
 set hold_cell BUFx2_ASAP7_75t_R
 set buffer_delay 10.0
 set longest_chain 4
 
-# Flat timing counts the port budgets from the mean arrival of every register of both levels, which
-# sits about 7 ps later at FF than the reference register of this session, so an endpoint whose worst
-# path starts at an input port keeps 17 ps here for the aim of +9 ps flat. The first 1.3 build read
-# u_fill.incoming[84] at +15.9 ps here and +8.6 ps flat.
-set port_hold_margin 17.0
-
 set hold_ends {}
 set hold_targets {}
 foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-        -slack_max [expr {max($hold_margin, $port_hold_margin)}] -sort_by_slack] {
+        -slack_max $port_hold_margin -sort_by_slack] {
     set pin [get_full_name [get_property $path endpoint]]
     set slack [get_property $path slack]
-    set target $hold_margin
-    if {[get_property [get_property $path startpoint] is_port]} {
-        set target $port_hold_margin
-    }
+    set target [hold_target $path]
     if {$slack < $target && ![dict exists $hold_ends $pin]} {
         dict set hold_ends $pin $slack
         dict set hold_targets $pin $target
@@ -71,7 +58,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint
 }
 
 # Capture endpoints come from a session of their own (capture_hold.tcl), since this one times the flow
-# constraints alone.
+# constraints alone. Each line gives the endpoint, its slack, its target and the start of its worst path.
 set capture_list $report_dir/7_finish_capture_hold.txt
 if {![file exists $capture_list]} {
     error "8_eco: no list of capture hold endpoints ($capture_list)"
@@ -80,16 +67,21 @@ set source [open $capture_list]
 set capture_ends 0
 foreach line [split [string trim [read $source]] \n] {
     if {$line eq ""} continue
-    lassign $line pin slack
-    if {![string is double -strict $slack]} {
+    if {[catch {llength $line} fields] || $fields != 4} {
+        error "8_eco: line '$line' of $capture_list did not parse"
+    }
+    lassign $line pin slack target start
+    if {![string is double -strict $slack] || ![string is double -strict $target]} {
         error "8_eco: line '$line' of $capture_list did not parse"
     }
     if {![dict exists $hold_ends $pin] || $slack < [dict get $hold_ends $pin]} {
         dict set hold_ends $pin $slack
     }
-    if {![dict exists $hold_targets $pin]} {
-        dict set hold_targets $pin $hold_margin
+    if {![dict exists $hold_targets $pin] || $target > [dict get $hold_targets $pin]} {
+        dict set hold_targets $pin $target
     }
+    puts [format "8_eco: capture endpoint %s hold slack %.1f ps, target %.1f ps, from %s" \
+        $pin $slack [dict get $hold_targets $pin] $start]
     incr capture_ends
 }
 close $source
@@ -159,7 +151,8 @@ if {[dict size $hold_ends] || [llength $far_ports]} {
                 -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers]
             set load [get_pins -of_objects [get_cells [get_full_name $buffer]] -filter "direction == input"]
         }
-        puts [format "8_eco: %d x %s in front of %s (hold slack %.1f ps)" $count $hold_cell $pin $slack]
+        puts [format "8_eco: %d x %s in front of %s (hold slack %.1f ps, target %.1f ps)" \
+            $count $hold_cell $pin $slack $target]
     }
 
     # The port keeps its net, which the netlist names after the port, and the loads move to a new net that
