@@ -85,8 +85,8 @@ $(TOP_STAMPS)/finish.sha: $(TOP_BUILD)/6_route.odb $(TOP_LIBRARIES) $(TOP_REPORT
 	$(content_stamp)
 
 # The ECO settings are stamped with the inputs, so a new margin or parasitics folder starts the round.
-$(TOP_STAMPS)/eco.sha: $(TOP_FINISH) $(TOP_LIBRARIES) $(TOP_REPORTS) flow/top/8_eco.tcl flow/top/capture_hold.tcl $(TOP_SDC) \
-		$(SLICE_LIB) $(SLICE_FAST_LIB) $(if $(TOP_ECO_PARASITICS),$(wildcard $(TOP_ECO_PARASITICS)/*.spef)) \
+$(TOP_STAMPS)/eco.sha: $(TOP_FINISH) $(TOP_LIBRARIES) $(TOP_REPORTS) flow/top/8_eco.tcl flow/top/capture_hold.tcl flow/top/hold_margins.tcl \
+		$(TOP_SDC) $(SLICE_LIB) $(SLICE_FAST_LIB) $(if $(TOP_ECO_PARASITICS),$(wildcard $(TOP_ECO_PARASITICS)/*.spef)) \
 		content-stamp-always
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out content-stamp-always,$^); \
