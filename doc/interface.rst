@@ -35,8 +35,8 @@ port                 dir   bits   meaning
 ==================== ===== ====== =====================================================
 
 The request is 80 bits and the response 64. Responses come in request order
-on each port. Without contention a response is valid 7 cycles after the edge
-at which its request was taken. ``*_req_ready`` falls for a cycle or two when
+on each port. Without contention a response is valid from the sixth rising
+edge after the edge at which its request was taken. ``*_req_ready`` falls for a cycle or two when
 the other port wants the same slice or while a slice asks for idle cycles, and
 stays 0 for as long as the port has no free response slot, which is as long as
 ``*_rsp_ready`` is held low once the FIFO is full. It is 0 throughout a core
@@ -60,7 +60,8 @@ port                 dir   bits   meaning
 ==================== ===== ====== =====================================================
 
 A fill has no completion. It is installed, or dropped and counted in
-``FILLS_DROPPED``, some cycles after it is taken.
+``FILLS_DROPPED``, within 2,400 cycles after the edge at which it is taken, at
+any lookup load and with invalidations back to back.
 
 Invalidation port, east edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -144,9 +145,10 @@ cleared by reset and by writing 1 to ``CTRL[1]``.
 ========== ================= ===== ========== ===============================================
 address    name              type  reset      meaning
 ========== ================= ===== ========== ===============================================
-0x000      CTRL              rw    0x1        [0] fill_enable: when 0, fills are taken and
-                                              dropped; [1] write 1 to clear the counters,
-                                              reads 0
+0x000      CTRL              rw    0x1        [0] fill_enable: when 0, the fill unit drops
+                                              each fill that it holds instead of sending it;
+                                              [1] write 1 to clear the counters, reads 0;
+                                              [31:2] read 0; writes to them are ignored
 0x004      STATUS            ro    0x0        [0] an invalidation is in progress; [1] a fill
                                               is in the fill unit or a slice; [15:8]
                                               ``slot_req`` of slices 0 to 7
@@ -193,11 +195,17 @@ lookup in flight at completion                   A response to a lookup that cou
                                                  completion pulse. A lookup taken after the
                                                  pulse misses on the removed entries.
 lookup taken during an invalidation              Order free: it hits or misses.
-AHB write of a way mask against a fill of that   A fill sent to its slice after the write's
-function                                         OKAY uses the new mask; one taken before the
-                                                 write's address phase uses the old mask; in
-                                                 between the order is free.
-RX and TX to one slice in one cycle              One waits a cycle; they alternate.
+AHB write of a way mask against a fill of that   A fill uses the mask as it stands in the
+function                                         cycle after the fill is taken, or later while
+                                                 an earlier fill waits in the fill unit, so one
+                                                 taken after the write's OKAY uses the new mask.
+AHB write of CTRL.fill_enable against a fill     A fill follows the value that fill_enable has
+                                                 when the fill unit sends or drops it, which can
+                                                 be long after the fill is taken. A fill taken
+                                                 after the write's OKAY follows the new value.
+RX and TX to one slice in one cycle              One waits a cycle. Each slice keeps its own
+                                                 turn, which RX holds after reset and each
+                                                 meeting on that slice passes to the other port.
 rst_core_n in mid-transfer                       Every port's ready falls within 3 cycles of
                                                  the assertion edge, a response not yet taken is
                                                  lost, an invalidation in progress has no
@@ -268,9 +276,11 @@ port                 dir   bits   meaning
 ``st_fill_drop``     out   1      with ``st_fill_done``: the fill installed nothing
 ==================== ===== ====== =====================================================
 
-A lookup at the pins in cycle t gives ``rs_valid`` in cycle t+4. The top sends
+A lookup at the pins in cycle t gives ``rs_valid`` in cycle t+4. A fill or
+``iv_start`` at the pins in cycle t can take S0 from cycle t+1. The top sends
 a fill only after the previous fill's ``st_fill_done``, and ``iv_start`` only
 when no walk is active and no fill is in the slice. ``rst_n`` is registered
 at the pin like every other input: the slice is in reset from the cycle after
 ``rst_n`` is 0 at its pin, and takes ops that reach its pins from the cycle
-after ``rst_n`` is 1 there. Its outputs are 0 while it is in reset.
+after ``rst_n`` is 1 there. Its outputs are 0 from the second cycle after
+``rst_n`` is 0 at its pin until ops taken after the reset reach them.

@@ -231,7 +231,7 @@ Findings
   ``st_slot_req`` is a flop, the dispatcher sees it three cycles later and
   the freed cycle is the third. In the model the last clear comes 11 cycles
   after the walk start for 2 steps. At full size that gives about 773
-  cycles, not the 768 that the specification states. Both are inside 1,024.
+  cycles, within the specification's bound of 774 and the limit of 1,024.
 - The completion wait has margin. With two mid-spine registers on the
   response path and two registers on the walk done path of the near slice,
   a wait of 2 cycles is the least that passes, so 4 leaves 2 cycles for

@@ -264,8 +264,8 @@ nothing.
   S1 the target way is chosen from the probe's rows and the valid and
   replacement flops of that cycle, and the row that will be written back is
   held in the fill register.
-- The write is an S0 op at least two cycles after the probe. Its
-  ``st_fill_done`` pulse leaves the slice in the next cycle.
+- The write takes the first S0 cycle without a lookup from two cycles after
+  the probe. Its ``st_fill_done`` pulse leaves the slice in the next cycle.
 
 Target of the write:
 
@@ -280,8 +280,10 @@ Target of the write:
 When a 4 KB fill replaces a valid entry chosen by pseudo-LRU, the old entry
 moves to the victim bank in the same write cycle, into the way that holds the
 fill's own copy, else the lower invalid way, else the way that the
-replacement bit names. It moves only if its valid bit is still set at the
-write and it does not match the descriptor of a walk in progress. The 64x256
+replacement bit names. The victim way is chosen in the probe's S1 too, and
+the move updates the victim bank's replacement bit. It moves only if its
+valid bit is still set at the write and it does not match the descriptor of a
+walk in progress. The 64x256
 macros have no write mask, so their rows are written back whole from the
 probe's read, and a slice holds one fill between probe and write so that no
 other write can come between.
@@ -322,12 +324,33 @@ already been probed writes first. A slice raises ``st_slot_req`` while a walk
 is behind a pace of one step in three cycles (while three times the steps
 issued is no more than the cycles since the walk began), and also while a
 fill has waited 16 cycles or more since it arrived and no walk steps remain
-to be issued. A fill that waits behind walk steps asks for nothing of its
-own, because under spread load every slice holds such a fill during a walk
-and the idle cycles it would claim cost sustained throughput. While ``st_slot_req`` is
-seen, the dispatcher leaves that slice one cycle in three free of lookups, so
-a walk never takes more than 768 cycles and a fill never waits without bound
-under a full lookup load.
+to be issued. The cycles since the walk began are 0 in the cycle after
+``iv_start`` is at the pins, and the steps issued are those before the cycle.
+A fill's wait is 1 in the cycle after it is at the pins. ``st_slot_req`` is at
+the pin in the cycle after its condition holds. A fill that waits behind walk
+steps asks for nothing of its own, because under spread load every slice
+holds such a fill during a walk and the idle cycles it would claim cost
+sustained throughput. While ``st_slot_req`` is seen, the dispatcher leaves
+that slice one cycle in three free of lookups.
+
+The dispatcher registers ``st_slot_req``, frees the slice in one of its next
+three decisions, and a freed decision reaches S0 two cycles later. A request
+whose condition holds from cycle c on therefore gets a free S0 cycle by c+6
+and one in every third cycle after it, and each goes to the walk or fill that
+asked. These bounds hold at any lookup load:
+
+- Walk. Let c be the last cycle in which the cycles since the walk began are
+  exactly three times the s steps issued. From c the walk stays behind its
+  pace, so steps s to 255 take S0 by c+6, c+9 and so on. Step 255 then takes
+  S0 at most 6 + 765 cycles after the walk's first cycle, and a walk that
+  ends ahead of its pace is faster. ``st_walk_done`` follows at the pin two
+  cycles after that S0, so it comes at most 774 cycles after ``iv_start`` at
+  the slice pins.
+- Fill. A fill at the pins in cycle u asks from u+16, so it is probed by
+  u+22, written by u+25, and its ``st_fill_done`` is at the pin by u+26.
+  During a walk it asks only from the cycle after the last step is issued,
+  so its ``st_fill_done`` comes by the later of u+26 and 783 cycles after
+  the walk's ``iv_start`` at the pins.
 
 Top pipeline
 ------------
@@ -343,17 +366,18 @@ cycle       step                                                        place
 7           response valid at the port, from the FIFO's output flops    west end
 =========== ========================================================== ==========
 
-The latency from acceptance to response is 7 cycles without contention,
-against the limit of 9. The two spare cycles are kept for a mid-spine
-register if layout needs one.
+Cycle 0 ends with the edge that takes the request, so the response is valid
+from the sixth edge after it. The latency from acceptance to response is 7
+cycles without contention, against the limit of 9. The two spare cycles are
+kept for a mid-spine register if layout needs one.
 
 - Each port dispatches at most one lookup a cycle. Every slice has the same
   latency, so each port gets at most one response a cycle and in dispatch
   order. The tag of each request waits in a delay line of the port and joins
   its response at the FIFO.
-- When RX and TX want the same slice in one cycle, a round-robin grant serves
-  one and the other waits. With uniformly spread slices this gives 1.875
-  lookups a cycle.
+- When RX and TX want the same slice in one cycle, a round-robin grant with
+  a turn for each slice serves one and the other waits. With uniformly spread
+  slices this gives 1.875 lookups a cycle.
 - A port dispatches only while it holds a credit for a slot in its response
   FIFO. The FIFO has 10 slots, which cover the round trip from dispatch to the
   credit's return with ``rsp_ready`` held high.
@@ -363,12 +387,13 @@ register if layout needs one.
 Fill unit
 ---------
 
-The fill unit at the east end of the spine takes one fill from the fill port,
-hashes it to its slice, reads the function's way mask, and sends it when it
-holds that slice's credit. A slice's credit comes back with its
-``st_fill_done``. A fill is dropped in the fill unit, and counted as dropped,
-when ``CTRL.fill_enable`` is 0 or when it matches the descriptor of the
-invalidation in progress.
+The fill unit at the east end of the spine takes one fill from the fill port
+into its input register, hashes it to its slice, reads the function's way
+mask as the fill enters its holding register, and sends it when it holds
+that slice's credit. A slice's credit comes back with its ``st_fill_done``.
+A held fill is dropped in the fill unit, and counted as dropped, instead of
+being sent, when ``CTRL.fill_enable`` is 0 or when it matches the descriptor
+of the invalidation in progress.
 
 Invalidation unit and completion
 --------------------------------
@@ -391,10 +416,27 @@ So no response that a completed invalidation removed reaches a DMA port after
 its completion. An invalidation while ``rsp_ready`` is held low completes only
 once the queued responses have been taken.
 
-At full load, with every lookup on one slice, the walk takes 768 cycles. A fill
-in that slice must first be written, which the fill-wait rule bounds at about
-40 cycles, and the completion adds about 30, so completion comes within the
-limit of 1,024 cycles.
+At full load, with every lookup on one slice, the walk takes at most 774
+cycles from ``iv_start`` to ``st_walk_done`` at the slice pins. A fill in that
+slice must first be written, within 26 cycles of its arrival by the
+fill-wait rule, and the completion adds about 30, so completion comes within
+the limit of 1,024 cycles.
+
+A fill is installed or dropped within three such waits of a slice. When the
+fill port takes a fill, the fill unit holds at most one earlier fill, and
+every fill in a slice arrived there at least 2 cycles before the take. No
+walk starts while a slice holds a fill, so a fill arrives at least 2 cycles
+after the ``iv_start`` of any walk in progress in its slice and, by the
+bounds in Walks, reports done within 781 cycles of its arrival. A fill that
+waits for its slice's credit is at the pins 3 cycles after the
+``st_fill_done`` of the fill before it. While an invalidation is in step 1,
+the walk starts 3 cycles after the last ``st_fill_done`` and the waiting fill
+arrives 2 cycles later, behind the new walk, so it reports done at most 786
+cycles after that ``st_fill_done``. Every fill in a slice at the take is
+therefore done within 779 cycles of it, the earlier held fill within 786
+cycles more, and the new fill within another 786, which is 2,351 cycles after
+the edge that takes it. Its count follows 2 cycles later. The interface
+gives 2,400 cycles.
 
 Clocks
 ------
