@@ -6,10 +6,27 @@ eight instances of the hardened slice ``vdtlb_slice`` (``u_slice0`` to
 ``u_slice7``), and as the slice on its own. The ports and their function are
 in the interface specification.
 
-The figures below are those of release 1.3, the release run of the slice
-(s23) and of the top (r25) with SIGNOFF PASS, and of the project's own
-checks in the same run, unless a line names another run. Run names are
-those of the run records.
+The hand-off views are those of the current layouts, release 1.3 with the
+top's final round applying its hold margins in the capture mode too. The
+figures below are those of release 1.3, the release run of the slice (s23)
+and of the top (r25) with SIGNOFF PASS, and of the project's own checks in
+the same run, unless a line names another run or the next section gives a
+newer figure. Run names are those of the run records.
+
+After release 1.3
+-----------------
+
+The top was laid out again with one change of the flow: the final round
+now keeps 17 ps of hold in the capture mode at every endpoint whose worst
+path starts at an input port, as it did in the functional mode, and 12 ps
+elsewhere. It puts 12 hold buffers instead of 7, two of them in front of
+the first stage of the core reset synchronizer, which ``rst_core_n`` reaches
+through the test bypass. The slice, the pins, the abstract and the clock
+tree are those of release 1.3. In the top's views only the fill inputs'
+hold moved, from 32.9 to 34.1 ps at TT and from 17.0 to 17.4 ps at FF
+(``checks/port_timing_table.py`` on the hand-off timing check of release
+1.3's layout and of the new one, both rebuilt on the working build); every
+other worst port slack of the table below is unchanged.
 
 Release 1.3
 -----------

@@ -39,6 +39,7 @@ s21   release run        SRAM gates   +16.4    0      +9.5      n/a        0    
 s22   whole, recorded    SRAM gates   +16.1    0      +12.0     n/a        0     3,820 um2    slice_1_3.rst
 s23   release run        SRAM gates   +16.1    0      +12.0     n/a        0     3,820 um2    release_1_3.rst
 s24   release run        SRAM gates   +16.1    0      +12.0     n/a        0     3,820 um2    bench_1_4.rst
+s25   release run        SRAM gates   +16.1    0      +12.0     n/a        0     3,820 um2    top_capture_hold.rst
 ===== ================== ============ ======== ====== ========= ========== ===== ============ ===============================
 
 "s.e." is the RTL with the fill and walk pin registers on a plain enable
@@ -87,6 +88,8 @@ e6    release run        routed (s21)     +26.7    0          +16.6    n/a      
 r24   whole, recorded    routed (s22)     +29.1    0          +12.6    n/a             0      2,998 um2            release_1_3.rst
 r25   release run        routed (s23)     +29.1    0          +13.3    n/a             0      2,998 um2            release_1_3.rst
 r26   release run        routed (s24)     +29.1    0          +13.3    n/a             0      2,998 um2            bench_1_4.rst
+r27   whole sign-off     routed (s23)     +29.1    0          +14.1    n/a             0      2,998 um2            top_capture_hold.rst
+r28   release run        routed (s25)     +29.1    0          +14.1    n/a             0      2,998 um2            top_capture_hold.rst
 ===== ================== ================ ======== ========== ======== =============== ====== ==================== =====================
 
 The top's WNS at placement (t1 to t3) is the worst slice crossing against its
@@ -264,3 +267,14 @@ by, run on the 1.3 layouts rebuilt from the same sources in a clean clone
 of commit cb077b3. Their final DEFs equal those of s23 and r25 byte for
 byte. The mutant draws and bench runs of that job are in bench_1_4.rst,
 top_mutants.rst and slice_mutants.rst.
+
+Top final round in the capture mode
+-----------------------------------
+
+c1 is the top of the working build with the final round that keeps its
+hold margins in the capture mode too, rerun on the 1.3 finish stage; the
+flow read +29.3 ps of setup and +14.8 ps of hold, with 15,937 cells. r27
+is the top's whole sign-off on c1 without a run of the slice, so its
+``levels`` and ``record`` checks failed for the missing slice run and
+slice power. s25 and r28 are the release run of commit 5869ba3
+(top_capture_hold.rst).

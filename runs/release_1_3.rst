@@ -112,8 +112,12 @@ register of both levels, while the top's own session counts it from the
 mean over the top's registers and the slice views' clock pins. At FF the
 first sits about 7 ps later, so a path from an input port reads about 7 ps
 worse flat (``u_fill.incoming[84]``: +15.9 ps in the top's final round,
-+8.6 ps flat). The final round now keeps 17 ps of hold at an endpoint whose
-worst path starts at an input port, and 12 ps elsewhere (commit ff3cfee).
++8.6 ps flat). The final round of release 1.3 keeps 17 ps of hold at an
+endpoint of the flow constraints whose worst path starts at an input port,
+and 12 ps elsewhere (commit ff3cfee). Its capture-mode list holds only the
+endpoints under 10 ps, and each of them is repaired to 12 ps, whatever its
+start point. The top laid out after release 1.3 applies both margins to the
+capture list too (Top final round in the capture mode).
 In the rebuilt top (b6) it put one BUFx2 in front of five
 ``u_fill.incoming`` flops and ``u_ahb.held_data[10]``, besides the usual one
 at ``u_core_reset.first_stage``::

@@ -10,6 +10,20 @@ to its slice. It is built in ASAP7.
 
 ![Routed top level: eight slices in two rows around the spine](doc/images/top_final.png)
 
+**Current layouts, signed off.** `make signoff THREADS=8 SIGNOFF_JOBS=8` in
+a clean clone of commit 5869ba3 rebuilt both levels from the sources and
+gave SIGNOFF PASS with `signoff run --release` on the slice (s25) and on the
+top (r28), with every own check passing (47 passed, 0 failed), in 130
+minutes. These are the layouts of release 1.3 with one change of the flow:
+the top's final round now keeps its hold margins in the capture mode too,
+17 ps at endpoints reached from input ports and 12 ps elsewhere, which adds
+five hold buffers, two of them at the core reset synchronizer
+([runs/top_capture_hold.rst](runs/top_capture_hold.rst)). The slice's final
+DEF equals that of release 1.3, and the digests of both final DEFs are in
+`runs/layouts.sha256`. The figures below come from this run (slice s25, top
+r28) and its own checks, unless the last column says otherwise. The runs
+are in [runs/](runs/README.rst).
+
 **Release 1.3, signed off.** `make signoff THREADS=8 SIGNOFF_JOBS=8` in a
 clean clone of commit ff3cfee rebuilt both levels from the sources and gave
 SIGNOFF PASS with `signoff run --release` on the slice (s23) and on the top
@@ -25,9 +39,7 @@ budgets on the extracted clock tree. The slice feeds its rail ends with
 short M5 straps and keeps 10 ps of hold
 ([runs/release_1_3.rst](runs/release_1_3.rst)). The first whole build of
 this combination (slice s22, top r24) was recorded before the release run
-(commit 6b7a9f2). The figures below come from the release run (slice s23,
-top r25) and the own checks of that run, unless the last column says
-otherwise. The runs are in [runs/](runs/README.rst).
+(commit 6b7a9f2).
 
 **Bench for the 1.3 GHz grade.** The testbenches of both levels were then
 extended for release 1.4, a 1.3 GHz grade (769 ps) that will be judged by
@@ -57,30 +69,30 @@ figures are estimates.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, setup, slice | 833 ps | +16.1 ps | slice sign-off (s23) |
-| core clock, setup, top | 833 ps | +29.1 ps | top sign-off (r25) |
+| core clock, setup, slice | 833 ps | +16.1 ps | slice sign-off (s25) |
+| core clock, setup, top | 833 ps | +29.1 ps | top sign-off (r28) |
 | core clock, setup, flat | 833 ps | +29.0 ps | own flat timing, both levels extracted |
-| hold at FF, slice / top | 0 | +12.0 / +13.3 ps, the top in each of its three modes | slice (s23) and top (r25) sign-off |
-| hold at FF, flat | 0 | +9.3 ps, in each of the three modes (+9.7 ps in func) | own flat timing |
-| DMA ports in / out | 300 / 330 ps | met, see the integration notes | SDC budgets, top sign-off (r25) |
-| fill and invalidation in / out | 450 / 420 ps | met, see the integration notes | SDC budgets, top sign-off (r25) |
-| AHB-Lite in / out | 1.0 ns | met, see the integration notes | SDC budgets, top sign-off (r25) |
+| hold at FF, slice / top | 0 | +12.0 / +14.1 ps, the top in each of its three modes | slice (s25) and top (r28) sign-off |
+| hold at FF, flat | 0 | +10.1 ps, in each of the three modes | own flat timing |
+| DMA ports in / out | 300 / 330 ps | met, see the integration notes | SDC budgets, top sign-off (r28) |
+| fill and invalidation in / out | 450 / 420 ps | met, see the integration notes | SDC budgets, top sign-off (r28) |
+| AHB-Lite in / out | 1.0 ns | met, see the integration notes | SDC budgets, top sign-off (r28) |
 | clock insertion, flat | 590 ps | 404.6 ps at SS, 263.5 ps at FF | own clock-tree check |
 | clock skew, flat | 100 ps | 63.1 ps at SS, 29.3 ps at FF | own clock-tree check |
 | SLVT share, both levels | 32% | 13.16% | own SLVT count |
-| static IR drop, slice | 1% (of 3%) | 0.33% (VDD), 0.26% (VSS) | slice sign-off (s23) |
-| static IR drop, top | 2% (of 3%) | 0.96% (VSS), 0.75% (VDD), at the 50 um bumps, each slice at 32.9 mW | top sign-off (r25) |
-| lookup latency | 9 cycles | 7 | top bench, `+test=workload` (r25) |
-| peak throughput | 2,000 per kcycle | 2,000 | top bench, `+test=workload` (r25) |
-| sustained throughput | 1,750 per kcycle | 1,861 | top bench, `+test=workload` (r25) |
-| invalidation at full load | 1,024 cycles | 795 | top bench, `+test=workload` (r25) |
-| slice size | about 22,000 cells, 6 SRAMs | 22,568 synthesized, 27,270 placed | slice sign-off (s23) |
-| top size, planned | about 15,000 cells | 9,391 synthesized | top sign-off (r25) |
-| top size, corrected | about 9,300 cells | 9,391 synthesized, 15,932 placed | top sign-off (r25); count by unit in the specification |
+| static IR drop, slice | 1% (of 3%) | 0.33% (VDD), 0.26% (VSS) | slice sign-off (s25) |
+| static IR drop, top | 2% (of 3%) | 0.96% (VSS), 0.75% (VDD), at the 50 um bumps, each slice at 32.9 mW | top sign-off (r28) |
+| lookup latency | 9 cycles | 7 | top bench, `+test=workload` (r28) |
+| peak throughput | 2,000 per kcycle | 2,000 | top bench, `+test=workload` (r28) |
+| sustained throughput | 1,750 per kcycle | 1,861 | top bench, `+test=workload` (r28) |
+| invalidation at full load | 1,024 cycles | 795 | top bench, `+test=workload` (r28) |
+| slice size | about 22,000 cells, 6 SRAMs | 22,568 synthesized, 27,270 placed | slice sign-off (s25) |
+| top size, planned | about 15,000 cells | 9,391 synthesized | top sign-off (r28) |
+| top size, corrected | about 9,300 cells | 9,391 synthesized, 15,937 placed | top sign-off (r28); count by unit in the specification |
 | SRAMs | 48 | 48 | |
-| outline, top | 217,140 um2, about 2.2:1 | 683.856 x 317.520 um, 217,138 um2 (2.15:1) | top sign-off (r25) |
-| outline, slice | 22,661 um2 | 162.648 x 139.320 um, 22,660 um2 | slice sign-off (s23) |
-| slice utilization | 54% at the start | 54.0% at the floorplan, 55.8% routed | own floorplan check; slice sign-off (s23) |
+| outline, top | 217,140 um2, about 2.2:1 | 683.856 x 317.520 um, 217,138 um2 (2.15:1) | top sign-off (r28) |
+| outline, slice | 22,661 um2 | 162.648 x 139.320 um, 22,660 um2 | slice sign-off (s25) |
+| slice utilization | 54% at the start | 54.0% at the floorplan, 55.8% routed | own floorplan check; slice sign-off (s25) |
 
 `GB_ENTRIES` is 16, which brings the slice nearest its planned size
 ([runs/gb_entries.rst](runs/gb_entries.rst)). The top's planned size was
@@ -88,7 +100,7 @@ corrected from 15,000 to about 9,300 cells after synthesis, because the
 plan's figure had no breakdown and the top holds mostly storage with
 shallow control; the specification gives the count by unit. Barring the
 full adder added about 100 cells at 1.3. The port slacks of each interface
-are in the integration notes (section Release 1.3).
+are in the integration notes (sections Release 1.3 and After release 1.3).
 
 ## Release 1.2 against 1.3
 
@@ -119,7 +131,8 @@ no common path credit. The top's own logic takes 0.6 mW more, with more
 upsized and SLVT cells. The first whole build also missed the flat hold
 (+8.6 ps), because flat timing counts the port budgets from a mean arrival
 over both levels that sits about 7 ps later at FF than the top's own, so
-the final round now keeps 17 ps at endpoints reached from input ports.
+the final round now keeps 17 ps at endpoints reached from input ports, in
+the capture mode too since the layouts of s25 and r28.
 The flow's slack agrees with sign-off's at the top within 0.2 ps (setup) and
 1.5 ps (hold). At the slice the flow's extractor reads setup 6.7 ps worse
 than sign-off's.
@@ -145,6 +158,18 @@ the 1.3 bench caught is still caught.
 ## What is closed and what is open
 
 Closed:
+- The top's final round keeps the same margins in the capture mode as in
+  the functional mode, from one settings file for both sessions (commits
+  2940e69 and 67303ff, release run s25 and r28): the capture mode's worst
+  flat hold rose from +9.3 to +10.1 ps, and `u_core_reset.first_stage`
+  from +9.3 to +20.6 ps.
+- The interface and the specification give the port rules that had been
+  left open or stated loosely: the edge of the uncontended response, the
+  fill enable and the way mask against a fill in the fill unit, CTRL's
+  unused bits, the turn of RX and TX on each slice, the slice outputs at a
+  reset, the first S0 cycle of a fill or walk start, the counts of the slot
+  request, the victim move, and bounds on a walk (774 cycles at the slice
+  pins) and on a fill (2,400 cycles from its take), derived from the RTL.
 - The bench for the 1.3 GHz grade (commit cb077b3): every mutant draw of
   both levels passes both bars, the DR-33 order cases run in every bank of
   the slice bench, the DMA port cases of both ports at the end of the top's
@@ -188,9 +213,13 @@ Open:
   96 has a proof of that.
 - The top bench's generated C++ more than doubled (45.7 to 107.8 MB in its
   largest file), because Verilator unrolls the new cases' loops over slices
-  and entries, so each build of the bench takes about ten minutes longer.
+  and entries, so each build of the bench takes about ten minutes longer,
+  and CI takes about 85 minutes against its aim of 20.
+- The walk and fill bounds of the specification were derived by reading the
+  RTL. The slice bench measures the walk (774 cycles); no bench case
+  measures the fill bound.
 - Aims missed at 1.3 (release record): 840 hold buffers at the top against
-  650, and the top's power 0.6 mW over 1.2. The slice takes 434 more hold
+  650 (845 since s25 and r28), and the top's power 0.6 mW over 1.2. The slice takes 434 more hold
   buffers than at 1.2 for its 10 ps margin.
 - No change of the top's clock tree was tried; the 1.1 balance gives 63.1
   ps of flat skew.
@@ -213,7 +242,7 @@ sign-off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: the installed tools, sign-off function checks of the slice and of the top, the top bench's cycle budget at 0.833 and 0.769 ns and the 1.2 message list, the pseudo-LRU sweep's fault case, the slice flow through global placement with equivalence, early sign-off of both levels, the SRAM gate and SRAM clock checks, and the project's floorplan, scan, reset and walk-order checks, each with its fault case; ends with `N passed, N failed` (26 passed, 0 failed in 62 minutes in a clean clone of commit cb077b3 with an empty HOME and `THREADS=3`, beside the release run; the top's function run takes 52 minutes of it, 19 at 1.3, because the top bench now takes far longer to build) |
+| `bash .ci/run` | the test command: the installed tools, sign-off function checks of the slice and of the top, the top bench's cycle budget at 0.833 and 0.769 ns and the 1.2 message list, the pseudo-LRU sweep's fault case, the slice flow through global placement with equivalence, early sign-off of both levels, the SRAM gate and SRAM clock checks, and the project's floorplan, scan, reset and walk-order checks, each with its fault case; ends with `N passed, N failed` (26 passed, 0 failed in 85 minutes in a clean clone of commit 5869ba3 with an empty HOME and `THREADS=3`, beside a whole sign-off of the top; the top's function run takes 70 minutes of it, 19 at 1.3, because the top bench now takes far longer to build) |
 | `make handoff` | the slice and the top to GDS with the slice's LEF and Liberty views, then the hand-off folders `build/handoff/vdtlb_slice/` and `build/handoff/vdtlb_top/` (GDS, LEF, SS/TT/FF Liberty, netlist, SPEF, func and shift SDC and the top's capture SDC, database and DEF; [flow/top/README.rst](flow/top/README.rst#hand-off-views)) |
 | `make handoff-check handoff-check-fault` | the hand-off LEF read into a fresh floorplan, and the top's Liberty timed in a wrapper against the top's own timing, each with a broken copy that must fail |
 | `make signoff` | `make handoff`, then a whole sign-off run with `--release` (nothing may be pending) of the slice and of the top, and the project's own checks (`make own-checks`, each verdict in `build/checks/verdicts.txt`), each with its fault cases; `THREADS` sets the layout's threads and `SIGNOFF_JOBS` the sign-off's. The release runs at `THREADS=8` |
@@ -224,8 +253,9 @@ sign-off.
 | `make model` | the Murphi models of the ordering (outside CI; needs the `rumur` package) |
 
 `build/` is a work folder and is never committed. The digests of the
-release run's final DEFs are in `runs/release_1_3.sha256`
-(`python3 checks/digests.py --check runs/release_1_3.sha256`).
+current layouts' final DEFs are in `runs/layouts.sha256`
+(`python3 checks/digests.py --check runs/layouts.sha256`), and those of
+release 1.3, built from commit ff3cfee, in `runs/release_1_3.sha256`.
 
 ## Documents
 
