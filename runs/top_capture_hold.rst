@@ -98,8 +98,8 @@ checks in 130 minutes, partly beside r27 and a CI trial::
     vdtlb_top    setup/func/SS    +29.1 ps  inv_valid to u_inv.state[0]
     vdtlb_top    hold/capture/FF  +14.1 ps  fill_va[35] to u_fill.incoming[35]
 
-The lock check had nothing to compare in the clone, which has no shared
-folder beside it; ``signoff lock`` passes in the checkout. Both record
+The lock check was not applicable in the clone, and ``signoff lock`` passes
+in the checkout. Both record
 checks passed against ``runs/signoff.csv`` (top power 274.94 mW, hold
 +14.1 ps against the recorded +12.6 ps). The final DEFs equal those of c1,
 and the slice's equals that of release 1.3; their digests are in
